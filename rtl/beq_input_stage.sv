@@ -1,0 +1,59 @@
+// Sample input stage
+
+module beq_input_stage #(
+  parameter int VALID_COPIES = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic                    smp_valid,
+  input  logic [63:0]             smp_data,
+  output logic [63:0]             sample,
+  output logic [VALID_COPIES-1:0] valid,
+  output logic [31:0]             count
+);
+
+  logic                    count_clk;
+  logic [31:0]             count_q;
+  logic [63:0]             sample_q;
+  logic [VALID_COPIES-1:0] valid_q;
+
+  // Capture the port every cycle
+  always_ff @(posedge clk) begin
+    sample_q <= smp_data;
+  end
+
+  // Register one valid copy per enable branch
+  // The copies are kept apart so that each drives only its own unit's gates. Synthesis merges equal flops even
+  // with a keep attribute on the signal, so the flow marks the flops that drive every valid_copy as keep.
+  for (genvar copy = 0; copy < VALID_COPIES; copy++) begin : g_valid
+    logic valid_copy;
+
+    always_ff @(posedge clk) begin
+      valid_copy <= smp_valid & ~rst;
+    end
+
+    assign valid_q[copy] = valid_copy;
+  end
+
+  // Count valid cycles
+  beq_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (valid_q[0] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 32'd1;
+    end
+  end
+
+  assign sample = sample_q;
+  assign valid = valid_q;
+  assign count = count_q;
+
+endmodule
