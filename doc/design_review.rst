@@ -60,8 +60,9 @@ First review
      - With the training and RLS memories turned to face south, the north macro row needs 223 um in
        a 210 um core.
      - Serious
-     - Every macro stands upright in one north row with its channel, about 213 um in a 220 um core.
-     - First floorplan and placement run, floorplan check in CI
+     - Every macro stands upright in one north row, with Px and Py stacked in one column. The row
+       with its channels takes at most 211.5 um of a core about 220 um wide.
+     - First floorplan and placement run, floorplan check in CI (``scripts/check_floorplan``)
    * - 7
      - After a reset during a gap in the stream every clock gate stays closed, so the synchronous
        reset never reaches the datapath. Registers keep X or the old burst and can fire a stale
@@ -69,7 +70,8 @@ First review
      - Serious
      - The synchronized reset is ORed into every clock-gate enable, and each reset has a minimum
        length in cycles of its own clock.
-     - Four-state reset simulation (Icarus), ``+test=reset_core``, ``+test=reset_fab``
+     - ``check-reset-x`` (four-state Icarus), ``+test=reset_core``, ``+test=reset_fab``,
+       ``+test=reset_both``
    * - 8
      - The fabric stream had no framing, so a reset of one domain in mid-packet left the parser one
        word out of step for good.
@@ -95,7 +97,7 @@ First review
      - Serious
      - ``TAPS`` stays at 3 when the first count is above 50,000, the planned size is corrected, and
        the area is derived from the flop count.
-     - First synthesis and placement run
+     - First synthesis (85,058 cells and 10,610 flops before buffers) and first placement run
    * - 12
      - The kit's Verilog for two of the macros ORs each write into the old word and the other two
        are empty stubs, so the first delayed payload symbol mismatched.

@@ -150,8 +150,8 @@ Ports
      - South
      - Chain outputs, in the order of ``scan_in``
 
-The external delays are 355 ps on ``smp_*`` and ``sym_*`` and 1,100 ps each way on ``ctl_*``, counted
-from the clock edge at the port.
+The external delays are 355 ps on ``smp_*`` and ``sym_*`` and 1,100 ps each way on ``ctl_*``,
+counted from the clock edge at the port.
 
 
 Sample stream
@@ -186,8 +186,8 @@ integer.
      - ``yo_q``, Y odd sample, quadrature
 
 Keep ``smp_valid`` at 0 while ``core_rst_n`` is low and in the first three ``core_clk`` cycles after
-it rises, because the synchronized reset releases two to three edges after the port. A sample offered
-while that reset is active is dropped. The first valid sample after it has input index 0.
+it rises, because the synchronized reset releases two to three edges after the port. A sample
+offered while that reset is active is dropped. The first valid sample after it has input index 0.
 
 
 Symbol stream
@@ -211,9 +211,10 @@ Symbol stream
 Each field is a signed 10-bit integer. ``sym_valid`` is 1 for exactly one ``core_clk`` cycle per
 payload symbol, in stream order, and there is no ready. The output latency OUT_LAT is 1,545 valid
 cycles. The payload symbol of input index i is sent once the sample of input index i + 1,545 has
-arrived. If that sample is offered on ``smp_data`` in cycle c, ``sym_valid`` is 1 in cycle c+2. Because the output advances only with valid samples, a gap in
-``smp_valid`` delays the output by the same number of cycles. For example, the first payload symbol
-of a burst at t0 = 400 is sent two cycles after sample 1,993 is offered. ``sym_onu`` carries the ONU tag of the descriptor.
+arrived. If that sample is offered on ``smp_data`` in cycle c, ``sym_valid`` is 1 in cycle c+2.
+Because the output advances only with valid samples, a gap in ``smp_valid`` delays the output by the
+same number of cycles. For example, the first payload symbol of a burst at t0 = 400 is sent two
+cycles after sample 1,993 is offered. ``sym_onu`` carries the ONU tag of the descriptor.
 ``sym_data`` and ``sym_onu`` are 0 whenever ``sym_valid`` is 0.
 
 
@@ -357,8 +358,9 @@ comes from the fabric side and is not counted.
 Registers
 =========
 
-Registers are 32 bits wide. Reads of an unmapped address return 0, and writes to a read-only or
-unmapped address are ignored. Only a reset of the compute domain clears them. Counters wrap at 2^32.
+Registers are 32 bits wide. Bits outside a register's field are ignored on a write and read as 0.
+Reads of an unmapped address return 0, and writes to a read-only or unmapped address are ignored.
+Only a reset of the compute domain clears them. Counters wrap at 2^32.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +385,8 @@ unmapped address are ignored. Only a reset of the compute domain clears them. Co
      - ``LAMBDA``
      - RW
      - 0x8000
-     - RLS forgetting factor in bits 15 to 0, Q1.15
+     - RLS forgetting factor in bits 15 to 0, Q1.15. RLS uses values below 0x7800 as 0x7800 and
+       values above 0x8000 as 0x8000, and the register keeps the value as written.
    * - 0x03
      - ``VALID_COUNT``
      - RO
@@ -435,8 +438,8 @@ unmapped address are ignored. Only a reset of the compute domain clears them. Co
      - 0
      - ``WINDOW[k]`` holds bits 32k+31 to 32k of the 512-bit window
 
-Each accepted descriptor takes a snapshot of ``STEP`` and ``LAMBDA``. A write to either one therefore
-applies to every descriptor that follows it on ``ctl_in`` and to none before it.
+Each accepted descriptor takes a snapshot of ``STEP`` and ``LAMBDA``. A write to either one
+therefore applies to every descriptor that follows it on ``ctl_in`` and to none before it.
 
 
 Descriptors
@@ -473,15 +476,16 @@ increments its counter. A descriptor that passes all four increments ``ACCEPTED`
      - ``REJECT_OVERLAP``
 
 ``last_end`` is t0 + 48 + L of the last accepted descriptor. The end-valid flag is set when a
-descriptor is accepted and cleared in the cycle in which ``count`` equals ``last_end``, or by a reset of
-the compute domain. The overlap check is made only while the flag is set, so a long pause between
-bursts, or a pause of more than 2^31 valid cycles after reset, never blocks a correct descriptor. The
-horizon check rejects a descriptor whose start is more than 2^20 valid cycles (about 0.93 ms at full
-rate) ahead, such as one sent before a reset of the compute domain and delivered after it.
+descriptor is accepted and cleared in the cycle in which ``count`` equals ``last_end``, or by a
+reset of the compute domain. The overlap check is made only while the flag is set, so a long pause
+between bursts, or a pause of more than 2^31 valid cycles after reset, never blocks a correct
+descriptor. The horizon check rejects a descriptor whose start is more than 2^20 valid cycles (about
+0.93 ms at full rate) ahead, such as one sent before a reset of the compute domain and delivered
+after it.
 
-Accepted descriptors wait in a queue of 4, and each entry is freed one step before its start. While the queue
-is full the block takes no further word from ``ctl_in``, so every packet behind the descriptor waits
-too.
+Accepted descriptors wait in a queue of 4, and each entry is freed one step before its start. While
+the queue is full the block takes no further word from ``ctl_in``, so every packet behind the
+descriptor waits too.
 
 
 Tap store
@@ -508,8 +512,8 @@ The tap store has 64 slots of 512 bits. A slot holds the accumulators of one bur
      - 0
 
 The check code is the CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no
-final XOR, over bits 447 to 0 fed from bit 447 down to bit 0. For example, a slot whose bits 447 to 0
-are all 0 except the valid flag has the check code 0xBC9A.
+final XOR, over bits 447 to 0 fed from bit 447 down to bit 0. For example, a slot whose bits 447 to
+0 are all 0 except the valid flag has the check code 0xBC9A.
 
 A write-back writes the burst's accumulators with the valid flag set and a fresh check code. A warm
 load reads the slot during the burst's training, at the valid cycle given in the specification
@@ -540,12 +544,12 @@ Window
 ------
 
 You reach a slot only whole, through the 512-bit window (``WINDOW[0]`` to ``WINDOW[15]``). SLOT_READ
-copies all 512 bits of the slot into the window and returns a status. SLOT_WRITE commits the window to
-the slot in one cycle. Normally the slot receives bits 431 to 0 and the valid flag (bit 432) of the
-window, zeros in bits 447 to 433 and 511 to 464, and a fresh check code over the stored bits 447 to 0.
-With the raw bit set the slot receives all 512 bits of the window unchanged, including its check
-code. Raw commits let you restore a saved slot exactly, and they are the only way to store a slot
-whose check code is wrong.
+copies all 512 bits of the slot into the window and returns a status. SLOT_WRITE commits the window
+to the slot in one cycle. Normally the slot receives bits 431 to 0 and the valid flag (bit 432) of
+the window, zeros in bits 447 to 433 and 511 to 464, and a fresh check code over the stored bits 447
+to 0. With the raw bit set the slot receives all 512 bits of the window unchanged, including its
+check code. Raw commits let you restore a saved slot exactly, and they are the only way to store a
+slot whose check code is wrong.
 
 .. list-table:: SLOT_READ status
    :header-rows: 1
@@ -567,7 +571,8 @@ Requests that meet
 The tap store serves one access at a time. The accesses of bursts are served in the order of their
 steps, and a write-back goes first where two fall on the same step. SLOT_READ and SLOT_WRITE wait
 for them. Requests from ``ctl_in`` reach the compute domain through an asynchronous FIFO, so their
-valid cycle is not fixed by the stream. The table gives the outcome wherever requests can meet, or states that the order is free.
+valid cycle is not fixed by the stream. The table gives the outcome wherever requests can meet, or
+states that the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +600,10 @@ valid cycle is not fixed by the stream. The table gives the outcome wherever req
    * - REG_READ of ``VALID_COUNT`` or of a counter against the stream
      - Order free. The value is the one in the cycle of the read.
    * - Descriptor near the late or horizon limit
-     - Order free within the crossing latency of the FIFO. A descriptor whose t0 - ``count`` lies
-       within (value fixed at integration) valid cycles of 16 or of 2^20 when it is sent may be
-       accepted or rejected.
+     - Order free. The checks use ``count`` in the cycle in which the descriptor reaches the
+       sequencer, which depends on the FIFO crossing and on any stall ahead of it (a full queue or a
+       response that is not taken). For a fixed outcome, send a descriptor with a lead well above 16
+       and well below 2^20, allowing for those stalls.
    * - Descriptor against the end of the last accepted burst
      - Fixed. A start at ``last_end`` or later passes the overlap check, and a start before it fails
        while the end-valid flag is set.
@@ -644,9 +650,9 @@ that was in a FIFO is lost. The fabric side keeps its packet framing.
 * If a request packet was open on ``ctl_in`` at the reset, the block takes and drops every further
   ``ctl_in`` word up to and including the next word with ``ctl_in_last``. A packet that had not started
   is delivered normally.
-* If a response was open on ``ctl_out``, including a word still offered, the block first sends the
-  error word 0xF00000FF with ``ctl_out_last`` set, and then new responses. It may send it
-  while the compute domain is still in reset.
+* If a response was open on ``ctl_out``, counting a word still offered, the block first sends the
+  error word 0xF00000FF with ``ctl_out_last`` set, and then new responses. It may send it while the
+  compute domain is still in reset. A word already offered stays on the port until it is taken.
 
 Reset of the fabric domain alone
 --------------------------------
@@ -667,4 +673,5 @@ After a reset
 
 ``ctl_in_ready`` returns two to three ``fab_clk`` edges after the later of the two reset ports rises,
 when both synchronized resets have released in the fabric domain and the FIFO is empty. The first
-word then taken is the header of a new packet, unless the discard rule above applies. Samples are counted as given under Sample stream.
+word then taken is the header of a new packet, unless the discard rule above applies. Samples are
+counted as given under Sample stream.

@@ -53,17 +53,18 @@ is 1, and it carries one symbol (two samples) of each polarization.
 
 The input register takes ``smp_valid`` and ``smp_data`` at every ``core_clk`` edge, so a sample
 offered in cycle c is held in the input register in cycle c+1. A step is a clock edge at which the
-input register holds a valid sample, and every datapath register moves only at steps. The input stage holds a 32-bit valid-cycle counter (``count``) that is cleared by a reset
-of the compute domain and incremented at every step. After the reset the first valid sample has input
-index 0, the next one index 1, and so on, modulo 2^32. While the input register holds a valid sample,
-``count`` equals its input index.
+input register holds a valid sample, and every datapath register moves only at steps. The input
+stage holds a 32-bit valid-cycle counter (``count``) that is cleared by a reset of the compute
+domain and incremented at every step. After the reset the first valid sample has input index 0, the
+next one index 1, and so on, modulo 2^32. While the input register holds a valid sample, ``count``
+equals its input index.
 
 An event given at input index X acts at the step that ends the cycle in which the input register
 holds sample X, called the step of X. Events on the far side of the delay line are given as delayed
 indexes. The filter input register holds sample i in the cycle in which the input register holds
 sample i + DL, where DL = 1,536 + P and P = 4, so DL = 1,540. E(d) is the step that loads sample d
-into the filter input register, which is the step of input index d + 1,539. An event at delayed index
-d acts at E(d).
+into the filter input register, which is the step of input index d + 1,539. An event at delayed
+index d acts at E(d).
 
 A burst is placed at input index t0, its first preamble symbol. Its preamble occupies input indexes
 t0 to t0+31, its training t0+32 to t0+47, and its payload t0+48 to t0+47+L. The burst ends at
@@ -97,10 +98,10 @@ cycle.
    * - Warm-entry read from the tap store
      - t0+36
      -
-   * - Stokes seed ready
+   * - RLS start, seed or warm entry copied into the LMS shadow registers
      - at most t0+96
      -
-   * - RLS done, working set copied into the LMS shadow registers
+   * - RLS done, refined taps copied into the LMS shadow registers
      - at most t0+1,400
      -
    * - Delayed context loaded, filter, LMS and delay-line read gates opened
@@ -122,14 +123,17 @@ last LMS update and before the swap of a following burst. The swap therefore act
 input index t0+1,563 and the write-back at the step of t0+1,598+L. The burst leaves the input side
 at the step of t0-1, when its descriptor leaves the queue.
 
-RLS counts clock cycles, not valid cycles. Its limit of t0+1,400 holds at full rate, when every
-clock cycle carries a valid sample, and any gap in the stream makes it finish earlier in valid
-cycles.
+RLS starts in the first cycle in which the seed is computed, the training word of t0+48 is written and
+the warm entry, or the notice of a cold start, has arrived from the tap store. That notice comes one
+clock after the step of t0+36 for a cold start and 11 clocks after it for a warm read, or 11 clocks
+later again when the tap store is busy with one other access. RLS counts clock cycles, not valid
+cycles. Its limits hold at full rate, when every clock cycle carries a valid sample, and any gap in
+the stream makes it finish earlier in valid cycles.
 
-The LMS shadow registers are loaded twice per burst, first with the unrefined seed or warm entry when
-it is ready and then with the refined taps when RLS is done. A swap that finds no RLS result since
-the burst's seed therefore runs the burst on its unrefined taps, and ``RLS_OVERRUNS`` counts it. A
-result that arrives in the cycle of the swap is dropped.
+The LMS shadow registers are loaded twice per burst, first with the unrefined seed or warm entry
+when it is ready and then with the refined taps when RLS is done. A swap that finds no RLS result
+since the burst's seed therefore runs the burst on its unrefined taps, and ``RLS_OVERRUNS`` counts
+it. A result that arrives in the cycle of the swap is dropped.
 
 Outputs
 -------
@@ -160,7 +164,7 @@ Units and pipeline
      - Function
      - Planned cells
    * - Input stage
-     - Input registers, copies of the valid enable, valid-cycle counter
+     - Input registers, five kept copies of the valid enable, valid-cycle counter
      - 800
    * - Delay line
      - Packs pairs of samples to 128 bits, writes and reads three 256x128 macros in alternate
@@ -191,6 +195,60 @@ placed count to about 57,000 to 60,000. ``TAPS`` may be raised to 4 or 5 only if
 3 lands below the planned 50,000 cells. If it lands above, ``TAPS`` stays at 3 and the planned size
 is corrected to the placed count (see Sizes and margins). Nothing is padded or cut to reach a size.
 
+The first synthesis of the whole block (ASAP7 RVT at the slow corner, macros and clock gates as black
+boxes) gives 85,058 cells and 10,610 flops flat, before clock-tree, hold and fan-out buffers. That is
+well above 50,000, so ``TAPS`` stays at 3. The table gives the count by unit from a synthesis that
+keeps the hierarchy (88,670 cells in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Flops
+   * - Input stage and output stage
+     - 800
+     - 287
+     - 150
+   * - Delay line
+     - 1,500
+     - 701
+     - 335
+   * - Acquisition and RLS
+     - 15,000
+     - 36,066
+     - 3,889
+   * - Filter and LMS
+     - 33,000
+     - 36,164
+     - 3,476
+   * - Sequencer, tap store, configuration registers, parser and framer
+     - 3,000
+     - 12,742
+     - 2,427
+   * - Fabric interface
+     - 1,000
+     - 2,660
+     - 638
+   * - Clock gates
+     -
+     - 37
+     -
+
+Most of the RLS excess lies in the 16 Stokes multipliers (about 6,500 cells), the four 16x16 real
+products of the MAC (about 7,000) and the two scaler multipliers (about 3,500). In the control part
+most of it is the 512-bit window, the 448-bit check register with its source multiplexer and the
+pending queue.
+
+Input stage
+-----------
+
+The input stage registers ``smp_valid`` into five copies, so that the valid enable reaches the units
+from separate flops instead of fanning out from one. Synthesis merges the copies into one flop
+unless the flow marks them keep right after reading the design.
+
 Filter
 ------
 
@@ -206,8 +264,10 @@ output is rounded and saturated as given under Number formats.
 
 In the transposed form the product of tap k for output n is formed in filter cycle n - floor(k/2),
 with the tap value in force in that cycle. The older products reach the output through one or two
-partial-sum registers. The sample register at the filter input is duplicated once per sub-filter and
-kept through synthesis, so that each copy drives only its own multipliers.
+partial-sum registers. The sample register at the filter input is duplicated once per sub-filter, so
+that each copy drives only its own multipliers. Synthesis merges equal flops even when they carry a
+keep attribute, so each copy sits behind its own bank gate, and the flow must not merge those gates.
+After synthesis the four copies must still count 128 flops.
 
 Tap-update loop
 ---------------
@@ -377,8 +437,8 @@ The seed is placed on the center tap k = (TAPS-1)/2 in accumulator units, and ev
      - -c_im
 
 This is h_xx = K sqrt(Pxx) / S0 and h_xy = K conj(C) / (sqrt(Pxx) S0) with K = 2^36 / 2,896. A
-preamble with Pxx = 0 gives a seed of all zeros. The seed is ready 94 clocks after the cycle of t0 at
-full rate, within the limit of t0+96.
+preamble with Pxx = 0 gives a seed of all zeros. The seed is ready 94 clocks after the cycle of t0
+at full rate, within the limit of t0+96.
 
 A warm start replaces the whole seed with the stored entry of the descriptor's slot when the
 descriptor asks for it and the entry checks (see the interface description, Tap store). RLS keeps
@@ -456,9 +516,10 @@ satN saturates to a signed N-bit range.
      - delta = round_(9-sh)(sum over j of P16_ij clamp16(round_4(z_pq[j]))), w = sat18(w0 + delta)
 
 P starts as (2^22 - 1) I in both blocks. The recursion is the exponentially weighted RLS written
-without a division by lambda. P here is lambda^n times the usual P, gamma uses lp = lambda^n in place
-of lambda, and the errors are weighted by ip = lambda^-n, which gives the same w = w0 + P z. The
-pi, gamma and P steps of a symbol use the P from before that symbol, and the error always uses w0.
+without a division by lambda. P here is lambda^n times the usual P, gamma uses lp = lambda^n in
+place of lambda, and the errors are weighted by ip = lambda^-n, which gives the same w = w0 + P z.
+The pi, gamma and P steps of a symbol use the P from before that symbol, and the error always uses
+w0.
 
 Each block is stored in its 32x46 register file as one entry per word, {im[22:0], re[22:0]}, at
 addresses 0 to 5 for P00, P11, P22, P01, P02 and P12. The cross vectors are kept in flops.
@@ -493,16 +554,18 @@ On a rotated channel with mild echo and noise, the mean squared training error i
 squares solution. The remaining gap comes from the block-diagonal approximation, not from the
 arithmetic, which stays within 2.3 tap LSB of the block least-squares solution. The odd samples mix
 neighbouring symbols and the guard symbols at the window edges carry no Y training, so no choice of
-16 QPSK symbols removes the cross term. LMS takes over from these taps in the payload.
+16 QPSK symbols removes the cross term. LMS takes over from these taps in the payload, and in every
+test case it settles each burst within its first 100 payload symbols, with no decision error after
+that.
 
 
 Sequencer and tap store
 -----------------------
 
 Accepted descriptors wait in the descriptor queue until their start. Each accepted descriptor takes
-a snapshot of ``STEP`` and ``LAMBDA``, so a register write applies from the next descriptor in stream
-order. The burst context (ONU tag, slot, flags, length and the snapshots) travels from the input side
-to the delayed side in a small queue.
+a snapshot of ``STEP`` and ``LAMBDA``, so a register write applies from the next descriptor in
+stream order. The burst context (ONU tag, slot, flags, length and the snapshots) travels from the
+input side to the delayed side in a small queue.
 
 The tap store holds 64 slots, each one address of both 64x256 macros. It serves one access at a
 time. Burst accesses (warm reads and write-backs) are served in the order of their steps, with the
@@ -565,8 +628,8 @@ Memories
 ========
 
 Every macro sits behind a wrapper module, and the project writes its own simulation model of each
-one, in which a write replaces the word. The kit's Verilog is not used because it ORs each write into
-the old word or is an empty stub.
+one, in which a write replaces the word. The kit's Verilog is not used because it ORs each write
+into the old word or is an empty stub.
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +663,9 @@ the old word or is an empty stub.
 Every read output is registered before any logic, because the macro clock-to-output is 218 ps
 typical and about 330 ps at the slow corner. The memories keep their contents through either reset.
 
-Macro timing rests on typical-only Liberty. The constraints derate macro arcs by 1.5 late at the slow
-corner and 0.7 early at the fast corner, which covers the kit's own TT to SS slowdown of 1.4 to 1.5.
-Every timing figure that depends on a macro arc is an estimate.
+Macro timing rests on typical-only Liberty. The constraints derate macro arcs by 1.5 late at the
+slow corner and 0.7 early at the fast corner, which covers the kit's own TT to SS slowdown of 1.4 to
+1.5. Every timing figure that depends on a macro arc is an estimate.
 
 
 Clocks, resets and modes
@@ -643,12 +706,14 @@ Clock gating
 ------------
 
 Clock gates come in two levels, all through the ``beq_clock_gate`` wrapper around ICGx1 with its
-test enable on ``scan_en``. Unit gates near the root stop the filter, LMS, RLS, acquisition and
-delay-line read branches when the sequencer has no work for them. Bank gates below them carry the
-valid enable, so the datapath registers behind them have no enable multiplexer. The synchronized
-reset of the domain is ORed into every gate enable. Without it a reset during a gap in the stream
-would never reach the datapath registers, which would keep the old burst's state and could fire a
-stale write-back later.
+test enable on ``scan_en``, 37 in the first synthesis. Three unit gates near the root stop the
+filter with LMS, the acquisition with RLS, and the delay-line read branch when the sequencer has no
+work for them. LMS shares the filter's gate and RLS the acquisition's, because each pair forms one
+unit with one clock. The acquisition gate is open while a burst starts and while RLS is busy, up to
+and including the cycle of its result. Bank gates below the unit gates carry the valid enable, so
+the datapath registers behind them have no enable multiplexer. The synchronized reset of the domain
+is ORed into every gate enable. Without it a reset during a gap in the stream would never reach the
+datapath registers, which would keep the old burst's state and could fire a stale write-back later.
 
 Resets
 ------
@@ -656,8 +721,8 @@ Resets
 Each domain has its own active-low reset port, ``core_rst_n`` and ``fab_rst_n``. Each reset is
 synchronized into both domains for assertion and release, through two flops, so no register sees an
 asynchronous edge. Registers use a synchronous reset or none, because the ASAP7 scan flops have no
-asynchronous reset. In ``shift`` mode ``scan_mode`` bypasses the synchronizers and the reset is taken
-straight from the domain's own port, so that the tester controls it.
+asynchronous reset. In ``shift`` mode ``scan_mode`` bypasses the synchronizers and the reset is
+taken straight from the domain's own port, so that the tester controls it.
 
 .. list-table::
    :header-rows: 1
@@ -684,13 +749,13 @@ memories keep their contents. What each reset shows at the ports is given in the
 description (Resets).
 
 The minimum reset length is 16 ``core_clk`` cycles for ``core_rst_n`` and 8 ``fab_clk`` cycles for
-``fab_rst_n``. Either reset clears both pointers of both FIFOs, so each side must stay in reset until
-the other side's cleared pointer has passed its synchronizer. The far side clears its pointer at most
-3 of its own clock edges after the port falls (6 ns on the fabric side, 2.7 ns on the compute side),
-and the cleared pointer then needs two edges of the receiving clock. The worst case is under 9 ns,
-which both minimum lengths (14.2 ns and 16 ns) cover. Because every
-clock gate is open during reset, the registers that have a reset are cleared while it is held,
-whether or not samples arrive.
+``fab_rst_n``. Either reset clears both pointers of both FIFOs, so each side must stay in reset
+until the other side's cleared pointer has passed its synchronizer. The far side clears its pointer
+at most 3 of its own clock edges after the port falls (6 ns on the fabric side, 2.7 ns on the
+compute side), and the cleared pointer then needs two edges of the receiving clock. The worst case
+is under 9 ns, which both minimum lengths (14.2 ns and 16 ns) cover. Because every clock gate is
+open during reset, the registers that have a reset are cleared while it is held, whether or not
+samples arrive.
 
 Modes
 -----
@@ -708,8 +773,8 @@ Modes
        chains lie in the compute domain and one in the fabric domain, on ``scan_in[16:0]`` and
        ``scan_out[16:0]``. No chain crosses a domain.
 
-The RTL ties ``scan_out`` to 0, and the flow swaps every flop for its scan equivalent and stitches the
-chains by location. The ASAP7 scan flop has only an inverted output, so the data inverts along a
+The RTL ties ``scan_out`` to 0, and the flow swaps every flop for its scan equivalent and stitches
+the chains by location. The ASAP7 scan flop has only an inverted output, so the data inverts along a
 chain. A chain never ends on the first stage of a synchronizer.
 
 
@@ -723,15 +788,15 @@ the pins. The outline is fixed from the first full pass.
 .. code-block:: text
 
       north: no pins
-      +----------------------------------------------------------------------+
-      | DL0 |ch| DL1 |ch| DL2 |ch| TRN |ch|Px|ch|    WS0    |ch|    WS1    |ch|
-      |  pins east, 84 um tall   |     |  |Py|  | pins west +--+-----------+  |
-      |                          +-----+  +--+  +-----------+                 |
-    W |  input stage, delay-line control  RLS, Stokes    LMS, tap shadow      | E
-      |  filter (four sub-filters)                               output stage |
-      |  sequencer, descriptors and configuration, fabric interface          |
-      +----------------------------------------------------------------------+
-      south: scan pairs spread along the edge, ctl_in, ctl_out, clocks, resets in the middle
+      +--------------------------------------------------------------------------+
+      | DL0  ch  DL1  ch  DL2  ch  TRN  ch  Px  ch     WS0     ch     WS1     ch  |
+      |                                     Py                                   |
+      | input stage, delay-line control    RLS, Stokes     LMS, tap shadow       |
+    W | filter (four sub-filters)                                 output stage   | E
+      | sequencer, descriptors and configuration, fabric interface               |
+      +--------------------------------------------------------------------------+
+      south: compute scan pairs along the edge, fabric streams, clocks and resets
+             in the middle
 
 Every macro stands upright and flush with the north edge. The delay line, the training memory and
 the two RLS register files are mirrored (MY) so that their pins face east, and the tap store stays
@@ -771,9 +836,9 @@ them on M5 to M7.
      - 211.46 um
 
 Data flows from west to east. The input stage at the west edge feeds the delay line above it and the
-acquisition. The delay line feeds the filter in the south band, and the filter feeds the output stage
-at the east edge. RLS sits under its memories, and LMS with the tap shadow sits under the tap store
-that it loads and writes back.
+acquisition. The delay line feeds the filter in the south band, and the filter feeds the output
+stage at the east edge. RLS sits under its memories, and LMS with the tap shadow sits under the tap
+store that it loads and writes back.
 
 .. list-table::
    :header-rows: 1
@@ -799,9 +864,9 @@ and a VSS strap over it. M8 straps of the same size run only over the macros, jo
 supply pins and to M9. Over the rows an M8 strap would cover rails of both nets and cut off the via
 stacks of the other net, so it is not used there. The M9 straps are the block's supply pins.
 
-The static drop limit is 2% of the supply on each rail. The block is one level, so the whole budget is
-its own. The macros draw 10 mW from the five large macros (2 mW each) and 3 mW from the three small
-ones (1 mW each), and the standard cells draw the power of the sustained workload.
+The static drop limit is 2% of the supply on each rail. The block is one level, so the whole budget
+is its own. The macros draw 10 mW from the five large macros (2 mW each) and 3 mW from the three
+small ones (1 mW each), and the standard cells draw the power of the sustained workload.
 
 At most 25% of the standard cells are SLVT, to meet the product's leakage budget.
 
@@ -825,12 +890,22 @@ Sizes and margins
    * - Standard-cell area
      - About 7,000 scan flops at 0.3645 um2 plus the logic (planning estimate)
      - about 8,500 um2
+   * - Scan flop area
+     - 10,610 flops of the first synthesis at 0.3645 um2
+     - 3,867 um2
+   * - Placed standard-cell area
+     - Synthesized area with every flop counted as its scan twin, plus 6% for taps, tie cells and
+       repair buffers
+     - from the first synthesis
    * - Core area
-     - (8,500 + 7,891) / 0.54
+     - (placed standard-cell area + 7,891) / 0.54, planned (8,500 + 7,891) / 0.54
      - about 30,400 um2
    * - Core outline
-     - Width 1.6 times height
+     - Width 1.6 times height, height rounded to two rows
      - about 220 x 138 um
+   * - Macro row
+     - 139.46 um of macros and six channels of 10 to 12 um
+     - 199.5 to 211.5 um
    * - Loop delay
      - 10 + floor(k/2)
      - at most 11 (12 at TAPS = 5)
@@ -870,9 +945,18 @@ Verification
 
 The Python model (``model/``) is bit-exact and defines the loop delays, the number formats and the
 cycle timing at burst boundaries. ``python3 -m model.cases`` writes the stimulus and the expected
-outputs into ``tests/cases/``. The self-checking testbench (``tb/trenchet_beq_tb.sv``) is written from
-this specification and the interface description, reads those files, drives the ports and compares
-every output symbol, its ONU tag and its valid cycle, and every response word.
+outputs into ``tests/cases/``. The model checks itself with ``python3 -m model.test_model``,
+``model.test_filter_lms`` and ``model.test_acquisition``, which cover the descriptor rules across
+the counter wrap, the check code, the timeline order, LMS tracking, the training sequences and RLS
+convergence.
+
+The self-checking testbench (``tb/trenchet_beq_tb.sv``) is written from this specification and the
+interface description. It reads the case files, drives the ports with random gaps between
+``ctl_in`` words and random ``ctl_out_ready`` stalls, and compares every output symbol, its ONU tag
+and its valid cycle, and every response word. In every run it also checks the port rules of the
+interface description: ``ctl_in_ready`` low while either reset port is low, a response word held
+until it is taken, ``sym_data`` and ``sym_onu`` at 0 between symbols, and no unknown value on a
+control output after reset.
 
 .. list-table::
    :header-rows: 1
@@ -881,20 +965,21 @@ every output symbol, its ONU tag and its valid cycle, and every response word.
    * - Run
      - What it checks
    * - workload
-     - Back-to-back minimum-length bursts from mixed ONUs at full rate, with one ONU twice in a row
-       and an A, B, A pattern, every slot read back at the end, then an idle window with the stream
-       running. It prints ``payload_symbols_per_valid_cycle``, ``mismatches`` and ``rls_overruns``
-       and marks the full-load and idle windows for the power measurement.
+     - Nine back-to-back minimum-length bursts from mixed ONUs at full rate, with one ONU twice in a
+       row and an A, B, A pattern, a full descriptor queue, every slot read back at the end, then an
+       idle window with the stream running. It prints ``payload_symbols_per_valid_cycle``,
+       ``mismatches`` and ``rls_overruns`` and marks the full-load and idle windows for the power
+       measurement.
    * - gaps
-     - Gaps in ``smp_valid`` inside bursts and at burst boundaries
+     - Gaps in ``smp_valid`` inside bursts and at every burst boundary
    * - tracking
      - LMS tracking of a polarization that rotates during the payload
    * - registers
-     - Every configuration field written and read back, and every reset value
+     - Reset values, every configuration field written and read back, and malformed packets
    * - window
-     - Tap-store window reads and commits, also against a burst in flight
+     - Tap-store window reads and commits, raw commits, and both against a burst in flight
    * - warm_fail
-     - A warm entry whose check code fails, started cold and counted
+     - A raw-committed slot with a wrong check code, started cold and counted
    * - descriptors
      - Late, short, overlapping and beyond-horizon descriptors, each rejected and counted
    * - reset_core, reset_fab
@@ -902,7 +987,24 @@ every output symbol, its ONU tag and its valid cycle, and every response word.
    * - reset_both
      - Both resets at their minimum length from a random start state
    * - reset_cdc
-     - A reset in each cycle of a transfer between the clocks
+     - A reset in each cycle of a request and response round trip between the clocks
 
-Two runs of the project's own cover what the testbench cannot: a scan shift simulation through every
-chain, and a four-state Icarus simulation in which no control output is unknown after reset.
+The project's own scripts (``checks/``) cover what the testbench and the sign-off command do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Content
+   * - check-reset-x
+     - Four-state Icarus simulation in which no control output is unknown after both resets at their
+       minimum length
+   * - check-scan-shift
+     - Shift simulation of the stitched netlist through all 17 chains
+   * - check-vt-mix
+     - Share of SLVT cells, at most 25%
+   * - check-idle-power
+     - Standard-cell power in the idle window, at most 15% of the full-load window
+   * - check-clock-tree
+     - Insertion delay and skew of each clock after the clock tree is built

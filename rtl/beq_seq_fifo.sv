@@ -6,6 +6,7 @@ module beq_seq_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -21,11 +22,23 @@ module beq_seq_fifo #(
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS:0]   level_q;
 
-  // Store on push
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer_q] <= push_data;
+  // Store on push, one gated entry at a time
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    beq_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      ((push & (write_pointer_q == POINTER_BITS'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
     end
+
+    assign storage[entry] = entry_q;
   end
 
   // Move the pointers

@@ -5,6 +5,7 @@ module beq_sequencer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        valid,
   input  logic [31:0] count,
 
@@ -101,6 +102,7 @@ module beq_sequencer
   ) pending_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (accepted),
     .push_data ({accept_start - 32'd2, accept_length, accept_tag, accept_step, accept_lambda}),
     .pop       (input_load),
@@ -175,6 +177,7 @@ module beq_sequencer
   ) flight_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (input_load),
     .push_data ({pending_key + 32'(INPUT_TO_DELAYED), pending_length, pending_tag, pending_step}),
     .pop       (delayed_load),

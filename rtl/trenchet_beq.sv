@@ -260,6 +260,7 @@ module trenchet_beq
   beq_sequencer sequencer (
     .clk                  (core_clk),
     .rst                  (core_rst),
+    .scan_en              (scan_en),
     .valid                (valid[VALID_CONTROL]),
     .count                (count),
     .descriptor_valid     (descriptor_valid),

@@ -1155,18 +1155,12 @@ module trenchet_beq_tb;
       join
 
       // Work out which step values the write may have left
-      allowed = step_value;
-      other = step_value;
-      if (!delivered) begin
+      if (!delivered || first_ns < assert_ns) begin
         allowed = kind == 1 ? step_now : STEP_RESET;
-        other = allowed;
-      end else if (first_ns < assert_ns) begin
-        if (kind == 1)
-          other = step_now;
-        else
-          allowed = STEP_RESET;
-        if (kind != 1)
-          other = STEP_RESET;
+        other = delivered && kind == 1 ? step_value : allowed;
+      end else begin
+        allowed = step_value;
+        other = step_value;
       end
 
       // Both reads must succeed after the reset
