@@ -1,0 +1,34 @@
+# Synthesis settings
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = trenchet_beq
+export DESIGN_NICKNAME = trenchet_beq
+
+# Sources
+RTL_FILES ?= $(filter-out %/beq_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/beq_pkg.sv $(sort $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file))))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Macros as black boxes
+MACRO_NAMES = fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+
+# Slow corner and the compute clock
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Low Vt first, so flops and clock buffers are LVT and SLVT is left to the mapper for critical gates.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map ties every sum to FAx1 and HAxp5, which are too slow for the 8x10 products at 888 ps.
+export ADDER_MAP_FILE =
+# Booth-encoded multipliers with Wallace trees, which took 130 ps off a sub-filter's products
+export SYNTH_ARGS = -noabc -booth
+export ABC_AREA = 0
+
+# Flat netlist, so that the constraints name leaf cells only
+export SYNTH_HIERARCHICAL = 0

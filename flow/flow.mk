@@ -1,0 +1,62 @@
+# Flow stages
+
+FLOW_BUILD_ROOT ?= build/flow
+FLOW_BUILD ?= $(FLOW_BUILD_ROOT)/run
+FLOW_THREADS ?= 8
+export FLOW_BUILD_ROOT FLOW_BUILD FLOW_THREADS
+
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+VIEWS := flow/corner.tcl flow/wires.tcl flow/constraints.tcl
+STAGE := flow/stage
+
+.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report
+
+# Synthesis
+# The settings fix the clock for the mapper, so the constraints are not among its inputs.
+synth: $(FLOW_BUILD_ROOT)/synth.v
+$(FLOW_BUILD_ROOT)/synth.v: FORCE
+	flow/synth $(RTL_SOURCES) flow/config.mk flow/synth
+
+# Floorplan, macros, pins, grid and taps
+floorplan: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD_ROOT)/synth.v FORCE
+	$(STAGE) floorplan $@ $(FLOW_BUILD_ROOT)/synth.key flow/floorplan.tcl flow/corner.tcl flow/constraints.tcl $(CONSTRAINTS) $(STAGE)
+
+macros: $(FLOW_BUILD)/macros.odb
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(STAGE) macros $@ $(FLOW_BUILD)/floorplan.key flow/macros.tcl
+
+pins: $(FLOW_BUILD)/pins.odb
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb FORCE
+	$(STAGE) pins $@ $(FLOW_BUILD)/macros.key flow/pins.tcl
+
+pdn: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pins.odb FORCE
+	$(STAGE) pdn $@ $(FLOW_BUILD)/pins.key flow/pdn.tcl
+
+taps: $(FLOW_BUILD)/taps.odb
+$(FLOW_BUILD)/taps.odb: $(FLOW_BUILD)/pdn.odb FORCE
+	$(STAGE) taps $@ $(FLOW_BUILD)/pdn.key flow/taps.tcl
+
+# Scan flops, placement and chains
+scan_swap: $(FLOW_BUILD)/scan_swap.odb
+$(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/taps.odb FORCE
+	$(STAGE) scan_swap $@ $(FLOW_BUILD)/taps.key flow/scan_swap.tcl
+
+place_global: $(FLOW_BUILD)/place_global.odb
+$(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/scan_swap.odb FORCE
+	$(STAGE) place_global $@ $(FLOW_BUILD)/scan_swap.key flow/place_global.tcl $(VIEWS) $(CONSTRAINTS)
+
+scan_stitch: $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/place_global.odb FORCE
+	$(STAGE) scan_stitch $@ $(FLOW_BUILD)/place_global.key flow/scan_stitch.tcl
+
+place: $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/scan_stitch.odb FORCE
+	$(STAGE) place_detail $@ $(FLOW_BUILD)/scan_stitch.key flow/place_detail.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Slow-corner timing of the placed design in both modes
+report: $(FLOW_BUILD)/timing_func.rpt $(FLOW_BUILD)/timing_shift.rpt
+$(FLOW_BUILD)/timing_%.rpt: $(FLOW_BUILD)/placed.odb FORCE
+	FLOW_MODE=$* FLOW_SCRIPT=flow/report.tcl $(STAGE) report_$* $@ $(FLOW_BUILD)/place_detail.key flow/report.tcl $(VIEWS) $(CONSTRAINTS)
