@@ -555,8 +555,8 @@ squares solution. The remaining gap comes from the block-diagonal approximation,
 arithmetic, which stays within 2.3 tap LSB of the block least-squares solution. The odd samples mix
 neighbouring symbols and the guard symbols at the window edges carry no Y training, so no choice of
 16 QPSK symbols removes the cross term. LMS takes over from these taps in the payload, and in every
-test case it settles each burst within its first 100 payload symbols, with no decision error after
-that.
+test case it settles each burst that carries signal within its first 100 payload symbols, with no
+decision error after that.
 
 
 Sequencer and tap store
@@ -965,21 +965,23 @@ control output after reset.
    * - Run
      - What it checks
    * - workload
-     - Nine back-to-back minimum-length bursts from mixed ONUs at full rate, with one ONU twice in a
-       row and an A, B, A pattern, a full descriptor queue, every slot read back at the end, then an
+     - Nine back-to-back minimum-length bursts from mixed ONUs at full rate and at different receive
+       levels, with one ONU twice in a row and an A, B, A pattern, a full descriptor queue, every slot read back at the end, then an
        idle window with the stream running. It prints ``payload_symbols_per_valid_cycle``,
        ``mismatches`` and ``rls_overruns`` and marks the full-load and idle windows for the power
        measurement.
    * - gaps
      - Gaps in ``smp_valid`` inside bursts and at every burst boundary
    * - tracking
-     - LMS tracking of a polarization that rotates during the payload
+     - LMS tracking of a polarization that rotates during the payload, followed by a burst from an
+       ONU that sends nothing, so that the preamble power stays low
    * - registers
      - Reset values, every configuration field written and read back, and malformed packets
    * - window
      - Tap-store window reads and commits, raw commits, and both against a burst in flight
    * - warm_fail
-     - A raw-committed slot with a wrong check code, started cold and counted
+     - A raw-committed slot with a wrong check code, started cold and counted, with a gap in the
+       stream just before each warm read
    * - descriptors
      - Late, short, overlapping and beyond-horizon descriptors, each rejected and counted
    * - reset_core, reset_fab

@@ -14,12 +14,32 @@ BURST = beq.PREAMBLE + beq.TRAINING + beq.MIN_PAYLOAD
 # The bench stalls both fabric streams at random, so every case is also run with slow, late packets.
 TIMINGS = ((4, beq.WORD_CYCLES), (250, 4 * beq.WORD_CYCLES))
 
+# Receive level of an ONU that sends nothing in its burst. The preamble then holds receiver noise alone, which puts
+# the Stokes power at the clamp of the normalising shift (S0 of 256 to 511).
+SILENT = 0.03
+
+
+class LevelChannel(Channel):
+    # ONUs reach the receiver at their own power, while the noise stays that of the receiver
+    def __init__(self, seed, levels):
+        super().__init__(seed)
+        self.levels = levels
+
+    def symbols(self, total, bursts):
+        x, y, matrix, angle = super().symbols(total, bursts)
+        for burst in bursts:
+            end = burst.start + beq.PREAMBLE + beq.TRAINING + burst.length
+            level = self.levels.get(burst.onu, 1.0)
+            x[burst.start:end] *= level
+            y[burst.start:end] *= level
+        return x, y, matrix, angle
+
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, levels=None):
         self.name = name
         self.seed = seed
-        self.channel = Channel(seed)
+        self.channel = LevelChannel(seed, levels or {})
         self.plans = []
         self.samples = []
         self.ctl = []
@@ -87,8 +107,8 @@ def random_window(seed, valid):
 # Cases
 
 def workload():
-    case = Case("workload", 11)
     a, b, c, d = 0x11, 0x22, 0x33, 0x44
+    case = Case("workload", 11, levels={b: 0.55, d: 3.0})
     slots = {a: 1, b: 2, c: 3, d: 4}
     sequence = [
         (a, True, True),
@@ -170,18 +190,23 @@ def gaps():
 
 
 def tracking():
-    case = Case("tracking", 13)
+    # The second ONU sends nothing, so its preamble holds only receiver noise.
+    silent = 0x62
+    case = Case("tracking", 13, levels={silent: SILENT})
     length = 2500
     plan = BurstPlan(0x61, 400, length, rotation=1.0 / length)
-    total = plan.start + beq.PREAMBLE + beq.TRAINING + length + beq.OUT_LAT + 20
-    case.stream(total, [plan])
+    quiet = BurstPlan(silent, plan.start + beq.PREAMBLE + beq.TRAINING + length, beq.MIN_PAYLOAD)
+    total = quiet.start + BURST + beq.OUT_LAT + 20
+    case.stream(total, [plan, quiet])
 
     # a larger step keeps up with one radian over the payload
     case.send(beq.reg_write(beq.REG_STEP, 5))
     case.descriptor(plan, 12, warm=False, lead=300)
+    case.descriptor(quiet, 13, warm=False)
     case.wait(total)
     case.read_counters()
     case.read_slot(12)
+    case.read_slot(13)
     return case
 
 
@@ -281,7 +306,10 @@ def warm_fail():
     case = Case("warm_fail", 16)
     plans = [BurstPlan(0x81, 900, beq.MIN_PAYLOAD), BurstPlan(0x82, 900 + BURST, beq.MIN_PAYLOAD)]
     total = plans[-1].start + BURST + beq.OUT_LAT + 20
-    case.stream(total, plans)
+
+    # Pause the stream just ahead of each warm read, so that one load is counted once however long the gap.
+    extra = {plan.start + beq.WARM_READ: 40 for plan in plans}
+    case.stream(total, plans, extra=extra)
     case.send(beq.descriptor(plans[0].onu, 20, True, True, plans[0].start, plans[0].length))
     case.send(beq.descriptor(plans[1].onu, 21, True, True, plans[1].start, plans[1].length))
 
@@ -290,7 +318,7 @@ def warm_fail():
     case.load_slot(20, entry ^ (1 << 448), raw=True)
     case.load_slot(21, beq.pack_slot(ideal_entry(case.seed, plans[1].onu, error=0.2)), raw=True)
     case.read_slot(20)
-    case.wait(total)
+    case.wait(len(case.samples))
     case.read_counters()
     case.read_slot(20)
     case.read_slot(21)
@@ -346,6 +374,8 @@ def symbol_errors(case, result):
     checked = 0
     x, y, _, _ = case.channel.symbols(len(case.line_of), case.plans)
     for burst in result.bursts:
+        if case.channel.levels.get(burst.onu, 1.0) <= SILENT:
+            continue
         payload = burst.start + beq.PREAMBLE + beq.TRAINING
         for offset, (xi, xq, yi, yq) in enumerate(burst.outputs[100:], start=100):
             sent_x = x[payload + offset]
