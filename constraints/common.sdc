@@ -53,21 +53,16 @@ set_output_delay {*}$fab_edge -max 1100 $control_out
 set_output_delay {*}$fab_edge -min 0 $control_out
 
 # Resets
-# Each reset port is asynchronous. It gets an arrival on its own clock, so that its paths in its own
-# domain are checked like any input.
-set_input_delay {*}$core_edge -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fab_edge -max 0 [get_ports fab_rst_n]
-set_input_delay {*}$fab_edge -min 0 [get_ports fab_rst_n]
+# Both reset ports are asynchronous, so no clock launches them. Bound every path from them to one
+# compute period and drop their hold checks. Besides the synchronizers they gate ctl_in_ready,
+# ctl_out_valid and the request FIFO's write directly, so that no transfer is accepted in reset.
+set reset_in [get_ports {core_rst_n fab_rst_n}]
+set_max_delay -ignore_clock_latency 888 -from $reset_in
+set_false_path -hold -from $reset_in
 
-# Bound core_rst_n into the fabric domain to one compute period and drop its hold checks there. It gates
-# ctl_in_ready and the request FIFO's write directly, so that no transfer is accepted in reset, and the
-# fabric side is emptied again by the synchronized reset two edges later.
-set_max_delay -ignore_clock_latency 888 -from [get_ports core_rst_n] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks fab_clk]
-
-# Allow the output's own 1,100 ps budget on top of that bound where core_rst_n reaches ctl_in_ready.
-set_max_delay -ignore_clock_latency 1988 -from [get_ports core_rst_n] -to [get_ports ctl_in_ready]
+# Allow the outputs' own 1,100 ps budget on top of that bound where a reset port gates a handshake
+# output, since a max delay to an output port counts the output delay as well.
+set_max_delay -ignore_clock_latency 1988 -from $reset_in -to [get_ports {ctl_in_ready ctl_out_valid}]
 
 # Bound every synchronizer first stage to one compute period, so that the bits of a Gray pointer
 # arrive within one cycle of each other. The clocks are asynchronous, so hold does not apply.
@@ -77,6 +72,10 @@ set_false_path -hold -to $sync_first
 
 # Bound the FIFO words read across the crossing to one compute period. The read pointer selects
 # a word only after its write pointer has passed two synchronizer stages.
-set fifo_storage [get_cells *fifo.storage*]
-set_max_delay -ignore_clock_latency 888 -from $fifo_storage
-set_false_path -hold -from $fifo_storage
+# The bound names the reading clock, so that the words' own scan paths keep their hold checks.
+set request_storage [get_cells fabric.request_fifo.storage*]
+set response_storage [get_cells fabric.response_fifo.storage*]
+set_max_delay -ignore_clock_latency 888 -from $request_storage -to [get_clocks core_clk]
+set_false_path -hold -from $request_storage -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 888 -from $response_storage -to [get_clocks fab_clk]
+set_false_path -hold -from $response_storage -to [get_clocks fab_clk]

@@ -7,6 +7,9 @@ source flow/wires.tcl
 source flow/constraints.tcl
 read_mode_constraints constraints/func.sdc
 
+# Check every endpoint now that the chains are stitched
+require_constrained
+
 # Repair slew, capacitance and fanout, the scan enable and chain nets included
 estimate_parasitics -placement
 repair_design

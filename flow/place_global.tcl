@@ -7,8 +7,7 @@ source flow/wires.tcl
 source flow/constraints.tcl
 read_mode_constraints constraints/func.sdc
 
-# Spread cells to 60% locally, which leaves the channels and the logic band room for repair.
-# Timing-driven weights keep each sub-filter's products next to its own sample copy.
-global_placement -density 0.60 -timing_driven
+# Spread cells to 60% locally, which leaves the channels and the logic band room for repair
+global_placement -density 0.60
 
 write_db $build/place_global.odb

@@ -7,6 +7,34 @@ synth = "build/flow/synth.v"
 odb = "build/final/trenchet_beq.odb"
 gds = "build/final/trenchet_beq.gds"
 
+# Port budgets in the mode where a port carries no data. The chain ends in the functional mode and the
+# data ports in the shift mode keep their own mode's budgets, so that every port stays timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
