@@ -1,8 +1,9 @@
 Run r02: Booth multipliers and setup repair
 ===========================================
 
-Run r02 used the flow of commit bb09c24: r01's settings with Booth-encoded multipliers in synthesis
-(``synth -booth``) and ``repair_timing -setup`` after repair_design. Timing is at the slow corner
+Run r02 used the flow of commit 69e8ef4 without its reset-to-output bound: r01's settings with
+Booth-encoded multipliers in synthesis (``synth -booth``), ``repair_timing -setup`` after
+repair_design, and budgets on the scan-chain ends. Timing is at the slow corner
 with ideal clocks, as in r01.
 
 .. image:: r02_placed.png
