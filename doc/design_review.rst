@@ -62,7 +62,7 @@ First review
      - Serious
      - Every macro stands upright in one north row, with Px and Py stacked in one column. The row
        with its channels takes at most 211.5 um of a core about 220 um wide.
-     - First floorplan and placement run, floorplan check in CI (``scripts/check_floorplan``)
+     - First floorplan and placement run, floorplan check in CI (``make check-floorplan``)
    * - 7
      - After a reset during a gap in the stream every clock gate stays closed, so the synchronous
        reset never reaches the datapath. Registers keep X or the old burst and can fire a stale
@@ -97,7 +97,8 @@ First review
      - Serious
      - ``TAPS`` stays at 3 when the first count is above 50,000, the planned size is corrected, and
        the area is derived from the flop count.
-     - First synthesis (85,058 cells and 10,610 flops before buffers) and first placement run
+     - First synthesis (110,084 cells and 10,849 flops in the flow) and placed runs r01 and r02
+       (117,255 cells), recorded in ``runs/``
    * - 12
      - The kit's Verilog for two of the macros ORs each write into the old word and the other two
        are empty stubs, so the first delayed payload symbol mismatched.
@@ -167,3 +168,35 @@ Second review
        P is applied once at the end (36 more MAC operations per burst).
      - ``model/test_acquisition.py`` (the example reaches (1, 0) after 6 symbols, where the split
        recursion stays at (1.1, 0.1)), ``+test=workload``
+
+
+Later findings
+==============
+
+These were found while testing and constraining the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Removing the reset term from a unit clock gate changes no output from a clean start, because
+       every gated register with a reset is cleared on the one edge that passes while the enable is
+       still high. The filter gate's term showed only from 2 of 12 random start states, so the bench
+       alone does not guard the fix of finding 7.
+     - Minor
+     - None in the design. The four-state reset simulation is the check that holds it.
+     - ``check-reset-x`` (not yet running on the whole design)
+   * - 20
+     - Each reset port gates ``ctl_in_ready``, and ``fab_rst_n`` also ``ctl_out_valid``, without a
+       register, so a reset can change these outputs at any point of a ``fab_clk`` cycle. The
+       scheduler's capturing flop can then go metastable on that edge.
+     - Minor
+     - Open. The constraints bound the path to one compute period plus the port budget. A registered
+       handshake would accept transfers for two cycles into a FIFO that is being emptied.
+     - Timing of the reset-to-output paths in every placed run

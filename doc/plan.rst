@@ -196,9 +196,12 @@ placed count to about 57,000 to 60,000. ``TAPS`` may be raised to 4 or 5 only if
 is corrected to the placed count (see Sizes and margins). Nothing is padded or cut to reach a size.
 
 The first synthesis of the whole block (ASAP7 RVT at the slow corner, macros and clock gates as black
-boxes) gives 85,058 cells and 10,610 flops flat, before clock-tree, hold and fan-out buffers. That is
-well above 50,000, so ``TAPS`` stays at 3. The table gives the count by unit from a synthesis that
-keeps the hierarchy (88,670 cells in all).
+boxes) gave 85,058 cells and 10,610 flops flat, before clock-tree, hold and fan-out buffers. The flow's
+own synthesis, with Booth multipliers and the three threshold voltages, gives 110,084 cells and
+10,849 flops, and the placed design of run r02 holds 117,255 cells. That is more than twice the
+plan's 50,000, so ``TAPS`` stays at 3 and the planned size is corrected to about 117,000 placed
+cells. The table gives the count by unit from a synthesis that keeps the hierarchy (88,670 cells in
+all).
 
 .. list-table::
    :header-rows: 1
@@ -891,18 +894,18 @@ Sizes and margins
      - About 7,000 scan flops at 0.3645 um2 plus the logic (planning estimate)
      - about 8,500 um2
    * - Scan flop area
-     - 10,610 flops of the first synthesis at 0.3645 um2
-     - 3,867 um2
+     - 10,849 flops of the flow's synthesis, 791 um2 more as scan twins
+     - 13,407 um2 synthesized in all
    * - Placed standard-cell area
      - Synthesized area with every flop counted as its scan twin, plus 6% for taps, tie cells and
        repair buffers
-     - from the first synthesis
+     - 15,049 um2
    * - Core area
      - (placed standard-cell area + 7,891) / 0.54, planned (8,500 + 7,891) / 0.54
-     - about 30,400 um2
+     - 42,561 um2 (planned about 30,400)
    * - Core outline
      - Width 1.6 times height, height rounded to two rows
-     - about 220 x 138 um
+     - 261.0 x 163.1 um (planned about 220 x 138)
    * - Macro row
      - 139.46 um of macros and six channels of 10 to 12 um
      - 199.5 to 211.5 um
@@ -936,8 +939,10 @@ Sizes and margins
      - 2,000 - 1,100 - 60 ps
      - 840 ps
 
-The standard-cell area and the core outline are planning figures. The flop count from the first
-synthesis and the cell area from the first placement replace them when the outline is fixed.
+The planned standard-cell area assumed about 54,000 cells. The core outline above follows from the
+flow's synthesis and is computed by the floorplan stage, so it moves with the netlist until the
+outline is fixed at the first full pass. Run r02 placed 14,625 um2 of standard cells, within 3% of the
+estimate.
 
 
 Verification

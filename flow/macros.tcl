@@ -102,6 +102,9 @@ for {set index 0} {$index < [llength $row] - 1} {incr index} {
   if {[lindex $row $index] eq [lindex $rls 0]} {
     set opening [expr {max([[[lindex $rls 1] getBBox] yMin], [$right yMin])}]
   }
+  if {[lindex $row [expr {$index + 1}]] eq [lindex $rls 0]} {
+    set opening [expr {max([$left yMin], [[[lindex $rls 1] getBBox] yMin])}]
+  }
   set blockage [odb::dbBlockage_create $block [$left xMax] [expr {$opening - int($mouth_depth * $micron)}] \
     [$right xMin] $opening]
   $blockage setSoft
