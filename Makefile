@@ -1,0 +1,56 @@
+# Trenchet-BEQ build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/trenchet_beq.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: all cases model-test bench mutants early ci ci-rtl ci-flow signoff clean
+
+all: report
+
+# Model and test cases
+cases:
+	python3 -m model.cases
+
+model-test:
+	python3 -m model.test_model
+	python3 -m model.test_acquisition
+	python3 -m model.test_filter_lms
+
+# Sign-off items on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+include flow/flow.mk
+include checks.mk
+
+# Constraints and taps on the placed design
+early: $(FLOW_BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.odb -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+# The RTL checks and the flow share no files, so `make -j2 ci` runs them side by side.
+CI_MUTANT_JOBS ?= 6
+
+ci: ci-rtl ci-flow
+
+ci-rtl:
+	$(MAKE) bench
+	$(MAKE) mutants SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
+
+ci-flow:
+	$(MAKE) report
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
+
+# Every stage and the whole sign-off run
+signoff: report
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+# Checks against bad inputs
+
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+PORTS = """module trenchet_beq (
+  input core_clk, input core_rst_n, input fab_clk, input fab_rst_n,
+  input smp_valid, input [63:0] smp_data,
+  output sym_valid, output [39:0] sym_data, output [7:0] sym_onu,
+  input ctl_in_valid, input ctl_in_last, input [31:0] ctl_in_data, output ctl_in_ready,
+  output ctl_out_valid, output ctl_out_last, output [31:0] ctl_out_data, input ctl_out_ready,
+  input scan_en, input scan_mode, input [16:0] scan_in, output [16:0] scan_out);
+"""
+
+
+def reset_design():
+    # The symbol valid flop has no reset, so it stays X
+    return PORTS + """  reg valid_q;
+  always @(posedge core_clk) valid_q <= valid_q;
+  assign sym_valid = valid_q;
+  assign sym_data = 40'h0;
+  assign sym_onu = 8'h0;
+  assign ctl_in_ready = fab_rst_n;
+  assign ctl_out_valid = 1'b0;
+  assign ctl_out_last = 1'b0;
+  assign ctl_out_data = 32'h0;
+  assign scan_out = 17'h0;
+endmodule
+"""
+
+
+def scan_design(broken):
+    # Three QN-only scan flops a chain; the broken one has a flop whose scan enable is tied off
+    lines = [PORTS]
+    for chain in range(17):
+        clock = "fab_clk" if chain == 16 else "core_clk"
+        previous = f"scan_in[{chain}]"
+        for stage in range(3):
+            enable = "1'b0" if broken and chain == 5 and stage == 1 else "scan_en"
+            lines.append(f"  wire q_{chain}_{stage};")
+            lines.append(f"  SDFHx1_ASAP7_75t_R flop_{chain}_{stage} (.CLK({clock}), .D(1'b0), .SE({enable}), "
+                         f".SI({previous}), .QN(q_{chain}_{stage}));")
+            previous = f"q_{chain}_{stage}"
+        lines.append(f"  BUFx2_ASAP7_75t_R out_{chain} (.A({previous}), .Y(scan_out[{chain}]));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def vt_design(slvt_cells):
+    lines = [PORTS]
+    for index in range(10):
+        flavour = "SL" if index < slvt_cells else "R"
+        lines.append(f"  INVx1_ASAP7_75t_{flavour} inverter_{index} (.A(smp_data[{index}]), .Y(sym_data[{index}]));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def clock_design(balanced, tree=True):
+    # Four clock buffers in series ahead of one flop; the balanced design puts both flops behind them
+    direct = "clock_3" if balanced else "core_clk"
+    if not tree:
+        return PORTS + """  DFFHQNx1_ASAP7_75t_R early (.CLK(core_clk), .D(smp_data[0]), .QN(sym_data[0]));
+endmodule
+"""
+    return PORTS + f"""  wire clock_0, clock_1, clock_2, clock_3, fab_clock;
+  BUFx2_ASAP7_75t_R clkbuf_0 (.A(core_clk), .Y(clock_0));
+  BUFx2_ASAP7_75t_R clkbuf_1 (.A(clock_0), .Y(clock_1));
+  BUFx2_ASAP7_75t_R clkbuf_2 (.A(clock_1), .Y(clock_2));
+  BUFx2_ASAP7_75t_R clkbuf_3 (.A(clock_2), .Y(clock_3));
+  BUFx2_ASAP7_75t_R clkbuf_fab (.A(fab_clk), .Y(fab_clock));
+  DFFHQNx1_ASAP7_75t_R early (.CLK({direct}), .D(smp_data[0]), .QN(sym_data[0]));
+  DFFHQNx1_ASAP7_75t_R late (.CLK(clock_3), .D(smp_data[1]), .QN(sym_data[1]));
+  DFFHQNx1_ASAP7_75t_R fabric (.CLK(fab_clock), .D(ctl_in_data[0]), .QN(ctl_out_data[0]));
+endmodule
+"""
+
+
+CLOCK_SDC = """create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name fab_clk -period 2000 [get_ports fab_clk]
+"""
+
+PLACE_TCL = """read_lef {platform}/lef/asap7_tech_1x_201209.lef
+read_lef {platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef
+source {root}/checks/views.tcl
+read_asap7_views TT
+read_verilog {netlist}
+link_design trenchet_beq
+initialize_floorplan -die_area {{0 0 40 40}} -core_area {{2 2 38 38}} -site asap7sc7p5t
+source {platform}/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+set x 2.16
+foreach inst [[ord::get_db_block] getInsts] {{
+  $inst setLocation [expr {{int($x * 1000)}}] 2160
+  $inst setPlacementStatus PLACED
+  set x [expr {{$x + 3.24}}]
+}}
+write_db {database}
+"""
+
+
+# Floorplan mutants of the placed database: mutation, what it does, message the check must print
+FLOORPLAN_MUTANTS = [
+    ("macro_r90", "a tap-store macro turned R90", "has orientation R90"),
+    ("macro_lowered", "the training memory 1 um below the north edge", "below the north edge"),
+    ("stack_split", "the lower RLS register file 2 um down", "is not stacked under"),
+    ("channel_narrow", "the east macro 3 um west", "outside 10 to 12 um"),
+    ("macro_overlap", "the east macro 20 um west", " overlaps "),
+    ("macro_extra", "a ninth macro", "2 instances of fakeram7_128x64"),
+    ("macro_pins_west", "the west macro with its pins on the core edge", "pins face west"),
+    ("cell_in_halo", "an inverter 1 um under the training memory", "um halo of"),
+    ("blockage_removed", "the first channel mouth without its blockage", "no soft blockage covers the mouth"),
+    ("unplaced", "an unplaced inverter", "instances not placed"),
+    ("utilization_high", "6% of the core added in cells", "utilization"),
+    ("die_wider", "the die 1 um wider", "die margin on the east side"),
+    ("core_narrow", "the core 10% narrower", "core aspect ratio"),
+    ("pin_north", "smp_data[5] on the north edge", "smp_data[5] has a pin on the north edge"),
+    ("pin_m8", "the sym_valid pin on M8", "sym_valid has a pin on M8"),
+    ("scan_pin_moved", "scan_in[3] a quarter of the core east", "scan_in[3] at x"),
+    ("chain_broken", "chain 3 cut after its first flop", "chain 3 breaks after"),
+    ("chain_sync_first", "chain 0 ending on a sync_first flop", "chain 0 ends on synchronizer first stage"),
+    ("chain_unbalanced", "a flop moved from chain 0 to chain 1", "core chain lengths differ"),
+    ("chain_wrong_clock", "a chain 2 flop clocked from fab_clk", "chain 2 holds flops not clocked from core_clk"),
+    ("scan_enable_off", "a scan flop with SE off scan_en", "SE off the scan_en net"),
+    ("plain_flop", "a flop without a scan input", "flops without a scan input"),
+    ("wire_m8", "a sym_valid wire on M8", "wires above M7"),
+    ("routing_layer_m8", "M8 stored as the top routing layer", "database gives M8"),
+    ("strap_removed", "the VDD straps on M8 removed", "VDD has no straps on M8"),
+    ("supply_pins_removed", "the VSS pins removed", "VSS has no pins on M9"),
+]
+
+# Flow settings added to a copy of flow/: files, what they do, message the check must print
+FLOORPLAN_FLOWS = [
+    ({"route.tcl": "set_routing_layers -signal M2-M8 -clock M4-M7\n"}, "signals routed up to M8",
+     "gives M8 as the top routing layer"),
+    ({"route.tcl": "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)\n",
+      "route.mk": "export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER ?= M9\n"},
+     "M9 as the top routing layer through a Make variable", "gives M9 as the top routing layer"),
+    ({"route.tcl": "global_route -allow_congestion\n"}, "routing with no top layer set", "sets no top routing layer"),
+]
+
+
+def run(command, log, env=None):
+    result = subprocess.run([str(part) for part in command], capture_output=True, text=True, cwd=ROOT,
+                            env={**os.environ, **(env or {})})
+    log.write_text(result.stdout + result.stderr)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("check-")]
+    return result.returncode, lines
+
+
+def placed_database(build, name, netlist_text):
+    netlist = build / f"{name}.v"
+    netlist.write_text(netlist_text)
+    database = build / f"{name}.odb"
+    script = build / f"{name}_place.tcl"
+    script.write_text(PLACE_TCL.format(platform=PLATFORM, root=ROOT, netlist=netlist, database=database))
+    code, _ = run(["openroad", "-no_init", "-no_splash", "-exit", script], build / f"{name}_place.log")
+    if code != 0 or not database.is_file():
+        print(f"selftest: could not place {name}, see {build / f'{name}_place.log'}")
+        return None
+    return database
+
+
+def floorplan_cases(build, database):
+    # The good database sets the baseline, and each mutant must add a failure of its own. A run that
+    # hangs is cut off after ten minutes and counts as a wrong case.
+    check = ["timeout", "600", "openroad", "-no_init", "-no_splash", "-exit", ROOT / "checks" / "floorplan.tcl"]
+    mutate = ["timeout", "600", "openroad", "-no_init", "-no_splash", "-exit", ROOT / "checks" / "floorplan_selftest.tcl"]
+    wrong = 0
+    print(f"selftest: floorplan, placed database {database}: running")
+    code, lines = run(check, build / "floorplan_good.log", {"CHECK_DB": str(database)})
+    baseline = {line for line in lines if ": FAIL" in line}
+    if code == 0 and lines and lines[-1].startswith("check-floorplan: PASS"):
+        print(f"selftest: floorplan, placed database: PASS as expected ({lines[-1]})")
+    else:
+        wrong += 1
+        print(f"selftest: floorplan, placed database: FAIL, expected PASS, see {build / 'floorplan_good.log'}")
+        for line in sorted(baseline)[:10]:
+            print(f"selftest:   {line}")
+
+    # Each case: name, environment, message
+    cases = [("missing database", {"CHECK_DB": str(build / "missing.odb")}, "not found")]
+    for mutation, what, message in FLOORPLAN_MUTANTS:
+        cases.append((what, {"MUTATION": mutation}, message))
+    for number, (files, what, message) in enumerate(FLOORPLAN_FLOWS):
+        flow = build / f"floorplan_flow_{number}"
+        flow.mkdir(exist_ok=True)
+        for source in list((ROOT / "flow").glob("*.tcl")) + list((ROOT / "flow").glob("*.mk")):
+            (flow / source.name).write_text(source.read_text())
+        for name, text in files.items():
+            (flow / name).write_text(text)
+        cases.append((what, {"CHECK_DB": str(database), "CHECK_FLOW": str(flow)}, message))
+
+    for number, (what, env, message) in enumerate(cases):
+        name = f"floorplan, {what}"
+        log = build / f"floorplan_{number}.log"
+        mutant = None
+        if "MUTATION" in env:
+            mutant = build / f"floorplan_{env['MUTATION']}.odb"
+            made, _ = run(mutate, log.with_suffix(".mutant.log"),
+                          {"CHECK_DB": str(database), "MUTANT_DB": str(mutant), **env})
+            if made != 0 or not mutant.is_file():
+                wrong += 1
+                print(f"selftest: {name}: NOT RUN, the mutant could not be made, see {log.with_suffix('.mutant.log')}")
+                continue
+            env = {"CHECK_DB": str(mutant)}
+        print(f"selftest: {name}: running")
+        code, lines = run(check, log, env)
+        if mutant:
+            mutant.unlink()
+        found = [line for line in lines if ": FAIL" in line and message in line and line not in baseline]
+        if code != 0 and lines and lines[-1].startswith("check-floorplan: FAIL") and found:
+            print(f"selftest: {name}: FAIL as expected ({found[0]})")
+        else:
+            wrong += 1
+            shown = lines[-1] if lines else "no output"
+            print(f"selftest: {name}: no new failure matching '{message}' ({shown}), see {log}")
+    return len(cases) + 1, wrong
+
+
+def check_cases(build, power_db):
+    # Write the inputs
+    (build / "reset_bad.v").write_text(reset_design())
+    (build / "scan_good.v").write_text(scan_design(broken=False))
+    (build / "scan_bad.v").write_text(scan_design(broken=True))
+    (build / "vt_good.v").write_text(vt_design(slvt_cells=2))
+    (build / "vt_bad.v").write_text(vt_design(slvt_cells=3))
+    (build / "clock.sdc").write_text(CLOCK_SDC)
+    print("selftest: placing two small clock trees")
+    clock_good = placed_database(build, "clock_good", clock_design(balanced=True))
+    clock_bad = placed_database(build, "clock_bad", clock_design(balanced=False))
+    clock_none = placed_database(build, "clock_none", clock_design(balanced=False, tree=False))
+
+    # Each case: name, expected outcome, command, environment
+    python = sys.executable
+    clock_tree = ["openroad", "-no_init", "-no_splash", "-exit", ROOT / "checks" / "clock_tree.tcl"]
+    cases = [
+        ("reset-x, symbol valid without reset", "FAIL",
+         [python, ROOT / "checks" / "reset_x.py", "--netlist", build / "reset_bad.v", "--build", build / "reset_x"], None),
+        ("scan-shift, 17 good chains", "PASS",
+         [python, ROOT / "checks" / "scan_shift.py", build / "scan_good.v", "--build", build / "scan_good"], None),
+        ("scan-shift, a flop with its scan enable tied off", "FAIL",
+         [python, ROOT / "checks" / "scan_shift.py", build / "scan_bad.v", "--build", build / "scan_bad"], None),
+        ("vt-mix, 20% SLVT", "PASS", [python, ROOT / "checks" / "vt_mix.py", build / "vt_good.v"], None),
+        ("vt-mix, 30% SLVT", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "vt_bad.v"], None),
+        ("vt-mix, missing database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "missing.odb"], None),
+        ("clock-tree, balanced", "PASS", clock_tree,
+         {"CHECK_DB": str(clock_good), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
+        ("clock-tree, four buffers of skew", "FAIL", clock_tree,
+         {"CHECK_DB": str(clock_bad), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
+        ("clock-tree, database without a tree", "FAIL", clock_tree,
+         {"CHECK_DB": str(clock_none), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
+        ("idle-power, database that cannot run the workload", "FAIL",
+         [python, ROOT / "checks" / "idle_power.py", clock_bad, "--build", build / "power_bad"], None),
+    ]
+    if power_db:
+        cases.append(("idle-power, full-load window taken as idle", "FAIL",
+                      [python, ROOT / "checks" / "idle_power.py", power_db, "--build",
+                       build / "power_swapped", "--idle-window", "load_start_ns", "load_end_ns"], None))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--power-db", help="placed database of the real design, for the idle power case")
+    parser.add_argument("--floorplan-db", help="placed database of the real design, for the floorplan cases; "
+                        "defaults to the idle power database")
+    parser.add_argument("--only", choices=["floorplan"], help="run only the floorplan cases")
+    parser.add_argument("--build", default=str(ROOT / "build" / "checks" / "selftest"))
+    arguments = parser.parse_args()
+    build = Path(arguments.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+
+    cases = [] if arguments.only == "floorplan" else check_cases(build, arguments.power_db)
+
+    # Run them
+    wrong = 0
+    not_run = 0
+    for number, (name, expected, command, env) in enumerate(cases):
+        if any(part is None for part in command) or (env and "None" in env.values()):
+            print(f"selftest: {name}: NOT RUN, its input could not be made")
+            not_run += 1
+            continue
+        print(f"selftest: {name}: running")
+        code, lines = run(command, build / f"case_{number}.log", env)
+        verdict = "PASS" if code == 0 and any(" PASS" in line for line in lines) else "FAIL"
+        failures = [line for line in lines if ": FAIL" in line]
+        shown = failures[-1] if failures else (lines[-1] if lines else "no output")
+        if verdict == expected:
+            print(f"selftest: {name}: {verdict} as expected ({shown})")
+        else:
+            wrong += 1
+            print(f"selftest: {name}: {verdict}, expected {expected} ({shown}), see {build / f'case_{number}.log'}")
+    if not arguments.power_db and arguments.only != "floorplan":
+        print("selftest: idle-power on the real design: NOT RUN, give POWER_DB a placed database")
+        not_run += 1
+
+    # Run the floorplan cases on the placed design
+    floorplan_db = arguments.floorplan_db or arguments.power_db
+    floorplan_count = 0
+    if floorplan_db:
+        floorplan_count, floorplan_wrong = floorplan_cases(build, Path(floorplan_db).resolve())
+        wrong += floorplan_wrong
+    else:
+        print("selftest: floorplan cases: NOT RUN, give --floorplan-db a placed database")
+        not_run += 1
+
+    if wrong or not_run:
+        print(f"selftest: FAIL {wrong} cases wrong, {not_run} not run")
+        sys.exit(1)
+    print(f"selftest: PASS {len(cases) + floorplan_count} cases")
+
+
+if __name__ == "__main__":
+    main()
