@@ -240,7 +240,7 @@ all).
      - 37
      -
 
-Most of the RLS excess lies in the 16 Stokes multipliers (about 6,500 cells), the four 16x16 real
+Most of the RLS excess lies in the 16 Stokes multipliers (about 6,500 cells), the sixteen 16x4 nibble
 products of the MAC (about 7,000) and the two scaler multipliers (about 3,500). In the control part
 most of it is the 512-bit window, the 448-bit check register with its source multiplexer and the
 pending queue.
@@ -547,9 +547,13 @@ addresses 0 to 5 for P00, P11, P22, P01, P02 and P12. The cross vectors are kept
      - 60
 
 The reciprocals and the scaling of the errors and gains use two reciprocal units and a real scaler
-beside the MAC. A symbol takes 66 clocks against the budget of 80, and its first read of each block
+beside the MAC. Each operation is decoded five clocks ahead of the MAC from a table indexed by the
+schedule step, and its addresses and selects travel with it through the matrix read, operand fetch
+and rounding stages, so that the issue stage is only a multiplexer. The MAC has five stages (sixteen
+16x4 nibble products, their sums, the complex halves and the joined product) before its 36-bit
+accumulator. A symbol takes 67 clocks against the budget of 80, and its first read of each block
 comes after the previous symbol's last write to it. The final update takes 36 MAC operations (12
-groups of 3) and 42 clocks. At full rate, RLS is done 1,201 clocks after the cycle of t0, within the
+groups of 3) and 51 clocks. At full rate, RLS is done 1,226 clocks after the cycle of t0, within the
 limit of t0+1,400.
 
 On a rotated channel with mild echo and noise, the mean squared training error is about 75,000

@@ -24,10 +24,40 @@ module beq_rls #(
 );
 
   localparam int CENTER = (TAPS - 1) / 2;
-  localparam int SYMBOL_CYCLES = 66;
-  localparam int LOAD_CYCLES = 8;
-  localparam int FINAL_LAST = 41;
+  localparam int TAP_COUNT = 4 * TAPS;
+  localparam int TAP_BITS = $clog2(TAP_COUNT);
+  localparam int ACC_BITS = 36;
   localparam int SYMBOLS = 16;
+  localparam int LOAD_CYCLES = 8;
+
+  // Schedule of one training symbol, in decode steps. Every operation reaches the MAC or scaler input
+  // register 5 steps after its decode. A MAC operation can use a MAC result 7 steps after the last operation
+  // of its group and a scaler result 5 steps after the scaler operation. A scaler operation can use a MAC
+  // result 7 steps after, and a reciprocal 26 steps after the last gamma operation of its block. A block's
+  // entries are read again at least 11 steps after its last matrix operation, so that the write has landed.
+  localparam int SYMBOL_CYCLES = 67;
+  localparam int PI_FIRST = 0;
+  localparam int GAMMA_FIRST_0 = 18;
+  localparam int GAMMA_FIRST_1 = 22;
+  localparam int ERROR_FIRST = 25;
+  localparam int CROSS_FIRST = 42;
+  localparam int CROSS_EARLY = 9;
+  localparam int CROSS_LATE = 63;
+  localparam int MATRIX_FIRST = 51;
+  localparam int SCALE_LAMBDA_STEP = 0;
+  localparam int SCALE_INVERSE_STEP = 1;
+  localparam int SCALE_ERROR_STEP_0 = 37;
+  localparam int SCALE_ERROR_STEP_1 = 43;
+  localparam int SCALE_GAIN_FIRST_0 = 46;
+  localparam int SCALE_GAIN_FIRST_1 = 50;
+
+  // The last cross operation of a symbol selects its sample at step 2 of the next one, so the words move
+  // at step 1 and the scaled copies follow one clock later.
+  localparam int WORD_SHIFT_STEP = 1;
+
+  // Final pass: 12 groups of 3, the last working-set write lands at step 50
+  localparam int FINAL_FIRST = 3;
+  localparam int FINAL_LAST = 50;
 
   localparam logic [2:0] KIND_PI = 3'd1;
   localparam logic [2:0] KIND_GAMMA = 3'd2;
@@ -36,7 +66,7 @@ module beq_rls #(
   localparam logic [2:0] KIND_MATRIX = 3'd5;
   localparam logic [2:0] KIND_FINAL = 3'd6;
 
-  localparam logic [1:0] SCALE_NONE = 2'd0;
+  localparam logic [1:0] SCALE_GAIN = 2'd0;
   localparam logic [1:0] SCALE_LAMBDA = 2'd1;
   localparam logic [1:0] SCALE_INVERSE = 2'd2;
   localparam logic [1:0] SCALE_ERROR = 2'd3;
@@ -53,23 +83,37 @@ module beq_rls #(
   typedef enum logic [1:0] {IDLE, LOAD, SYMBOL, FINAL} state_t;
 
   typedef struct packed {
-    logic       valid;
-    logic [2:0] kind;
-    logic       block;
-    logic       output_pol;
-    logic [1:0] row;
-    logic [1:0] column;
-    logic [2:0] entry;
-    logic       first;
-    logic       last;
+    logic                valid;
+    logic [2:0]          kind;
+    logic                block;
+    logic                output_pol;
+    logic [2:0]          entry;
+    logic                lower;
+    logic                first;
+    logic                last;
+    logic [2:0]          pair;
+    logic [2:0]          column_pair;
+    logic [3:0]          vector;
+    logic [TAP_BITS-1:0] tap;
+    logic [2:0]          sample;
+    logic                desired_re;
+    logic                desired_im;
+    logic [3:0]          shift;
   } op_t;
+
+  // The schedule tables hold the fields that depend on the step alone, which are the leading ones
+  localparam int OP_BITS = $bits(op_t);
+  localparam int EXTRA_BITS = 9;
+  localparam int SCHEDULE_BITS = OP_BITS - EXTRA_BITS;
 
   typedef struct packed {
     logic       valid;
     logic [1:0] kind;
     logic       block;
-    logic [1:0] row;
+    logic [2:0] pair;
   } scale_op_t;
+
+  localparam int SCALE_OP_BITS = $bits(scale_op_t);
 
   state_t     state;
   logic [6:0] step;
@@ -81,49 +125,76 @@ module beq_rls #(
   logic [15:0] lambda_power;
   logic [15:0] inverse_power;
   logic [2:0]  burst_shift;
+  logic        burst_start_seen;
+  logic        active;
 
   logic [63:0] word_previous;
   logic [63:0] word_current;
   logic [63:0] word_next;
 
-  logic signed [17:0] working_re [4*TAPS];
-  logic signed [17:0] working_im [4*TAPS];
+  logic signed [7:0]  sample_re [6];
+  logic signed [7:0]  sample_im [6];
+  logic signed [15:0] scaled_re [6];
+  logic signed [15:0] scaled_im [6];
+  logic signed [15:0] conjugate_im [6];
+  logic signed [15:0] negated_re [6];
+  logic signed [15:0] negated_im [6];
 
-  logic signed [15:0] pi_re [2][3];
-  logic signed [15:0] pi_im [2][3];
-  logic signed [15:0] gain_re [2][3];
-  logic signed [15:0] gain_im [2][3];
+  logic signed [17:0] working_re [TAP_COUNT];
+  logic signed [17:0] working_im [TAP_COUNT];
+
+  logic signed [15:0] pi_re [6];
+  logic signed [15:0] pi_im [6];
+  logic signed [15:0] gain_re [6];
+  logic signed [15:0] gain_im [6];
   logic signed [15:0] error_re [2];
   logic signed [15:0] error_im [2];
   logic signed [15:0] weighted_re [2];
   logic signed [15:0] weighted_im [2];
-  logic signed [21:0] cross_re [2][2][3];
-  logic signed [21:0] cross_im [2][2][3];
+  logic signed [21:0] cross_re [12];
+  logic signed [21:0] cross_im [12];
   logic [23:0]        gamma [2];
   logic [1:0]         reciprocal_start;
   logic [15:0]        reciprocal [2];
   logic [1:0]         reciprocal_done;
 
   logic [45:0] matrix_read [2];
-  logic [45:0] matrix_data [2];
   logic [1:0]  matrix_read_enable;
   logic [4:0]  matrix_read_addr [2];
   logic [1:0]  matrix_write_enable;
   logic [4:0]  matrix_write_addr [2];
   logic [45:0] matrix_write_data [2];
 
-  logic signed [7:0]  sample_re [2][3];
-  logic signed [7:0]  sample_im [2][3];
-  logic signed [15:0] scaled_re [2][3];
-  logic signed [15:0] scaled_im [2][3];
+  op_t decoded;
+  op_t op_read;
+  op_t op_fetch;
+  op_t op_round;
+  op_t op_issue;
 
-  op_t       capture_op;
-  op_t       read_op;
-  scale_op_t scale_op;
-  logic      scale_issue;
+  scale_op_t scale_decoded;
+  scale_op_t scale_read;
+  scale_op_t scale_fetch;
+  scale_op_t scale_round;
+  scale_op_t scale_issue;
 
-  logic                mac_issue;
-  logic                mac_negate;
+  // Operands on their way to the MAC
+  logic signed [22:0] matrix_data_re;
+  logic signed [22:0] matrix_data_im;
+  logic signed [15:0] matrix_operand_re;
+  logic signed [15:0] matrix_operand_im;
+  logic signed [22:0] matrix_raw_re;
+  logic signed [22:0] matrix_raw_im;
+  logic signed [21:0] cross_fetched_re;
+  logic signed [21:0] cross_fetched_im;
+  logic signed [15:0] cross_operand_re;
+  logic signed [15:0] cross_operand_im;
+  logic signed [21:0] cross_addend_re;
+  logic signed [21:0] cross_addend_im;
+  logic signed [15:0] pi_fetched_re;
+  logic signed [15:0] pi_fetched_im;
+  logic signed [15:0] pi_operand_re;
+  logic signed [15:0] pi_operand_im;
+
   logic signed [15:0]  mac_a_re;
   logic signed [15:0]  mac_a_im;
   logic signed [15:0]  mac_b_re;
@@ -131,177 +202,312 @@ module beq_rls #(
   logic signed [22:0]  mac_addend_re;
   logic signed [22:0]  mac_addend_im;
   logic [1:0]          mac_addend_shift;
-  logic                mac_valid;
-  logic signed [41:0]  mac_re;
-  logic signed [41:0]  mac_im;
-  op_t                 mac_tag;
-  op_t                 result_op;
+  logic signed [ACC_BITS-1:0] mac_bias_re;
+  logic signed [ACC_BITS-1:0] mac_bias_im;
+  logic                       mac_valid;
+  logic signed [ACC_BITS-1:0] mac_re;
+  logic signed [ACC_BITS-1:0] mac_im;
+  op_t                        mac_op;
+
+  // Result storing
+  logic signed [ACC_BITS-1:0] rounded_re;
+  logic signed [ACC_BITS-1:0] rounded_im;
+  logic                       final_valid;
+  logic [TAP_BITS-1:0]        final_tap;
+  logic signed [19:0]         final_delta_re;
+  logic signed [19:0]         final_delta_im;
+  logic signed [17:0]         final_held_re;
+  logic signed [17:0]         final_held_im;
+  logic                       refined_valid;
+  logic [TAP_BITS-1:0]        refined_tap;
+  logic signed [17:0]         refined_re;
+  logic signed [17:0]         refined_im;
 
   logic signed [16:0] scale_x_re;
   logic signed [16:0] scale_x_im;
   logic [15:0]        scale_factor;
+  logic [1:0]         scale_mode;
   logic               scale_valid;
   logic signed [16:0] scale_re;
   logic signed [16:0] scale_im;
-  logic [5:0]         scale_tag;
-  logic               burst_start_seen;
   scale_op_t          scale_result_op;
 
-  // Round a shifted value and keep it to a symmetric 16-bit operand
-  function automatic logic signed [15:0] operand(input logic signed [41:0] value, input int amount);
-    logic signed [41:0] rounded;
-    rounded = (value + (42'sd1 <<< (amount - 1))) >>> amount;
-    if (rounded > 42'sd32767) begin
+  // Keep a value to a symmetric 16-bit operand
+  function automatic logic signed [15:0] clamp_operand(input logic signed [ACC_BITS-1:0] value);
+    if (value > ACC_BITS'(32767)) begin
       return 16'sd32767;
     end
-    if (rounded < -42'sd32767) begin
+    if (value < -ACC_BITS'(32767)) begin
+      return -16'sd32767;
+    end
+    return 16'(value);
+  endfunction
+
+  function automatic logic signed [ACC_BITS-1:0] saturate(input logic signed [ACC_BITS-1:0] value, input int bits);
+    logic signed [ACC_BITS-1:0] high;
+    high = (ACC_BITS'(1) <<< (bits - 1)) - ACC_BITS'(1);
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - ACC_BITS'(1)) begin
+      return -high - ACC_BITS'(1);
+    end
+    return value;
+  endfunction
+
+  // Round a stored 23-bit P part to an operand, negated when conjugate is set
+  function automatic logic signed [15:0] matrix_operand(input logic signed [22:0] value, input logic conjugate);
+    logic signed [23:0] flipped;
+    logic signed [23:0] rounded;
+    flipped = conjugate ? ~24'(value) : 24'(value);
+    rounded = (flipped + 24'sd64) >>> 7;
+    if (rounded > 24'sd32767) begin
+      return 16'sd32767;
+    end
+    if (rounded < -24'sd32767) begin
       return -16'sd32767;
     end
     return 16'(rounded);
   endfunction
 
-  function automatic logic signed [41:0] saturate(input logic signed [41:0] value, input int bits);
-    logic signed [41:0] high;
-    high = (42'sd1 <<< (bits - 1)) - 42'sd1;
-    if (value > high) begin
-      return high;
-    end
-    if (value < -high - 42'sd1) begin
-      return -high - 42'sd1;
-    end
-    return value;
-  endfunction
-
-  function automatic logic [2:0] entry_of(input logic [1:0] row, input logic [1:0] column);
-    logic [1:0] low;
-    logic [1:0] high;
+  function automatic logic [2:0] entry_of(input int row, input int column);
+    int low;
+    int high;
     low = (row < column) ? row : column;
     high = (row < column) ? column : row;
     if (low == high) begin
       return 3'(low);
     end
-    if (low == 2'd0) begin
-      return (high == 2'd1) ? 3'd3 : 3'd4;
+    if (low == 0) begin
+      return (high == 1) ? 3'd3 : 3'd4;
     end
     return 3'd5;
   endfunction
 
-  function automatic logic [1:0] entry_row(input logic [2:0] entry);
-    case (entry)
-      3'd1: return 2'd1;
-      3'd2: return 2'd2;
-      3'd5: return 2'd1;
-      default: return 2'd0;
-    endcase
-  endfunction
-
-  function automatic logic [1:0] entry_column(input logic [2:0] entry);
-    case (entry)
-      3'd1: return 2'd1;
-      3'd2: return 2'd2;
-      3'd3: return 2'd1;
-      3'd4: return 2'd2;
-      3'd5: return 2'd2;
-      default: return 2'd0;
-    endcase
-  endfunction
-
-  // Operation issued in a given cycle of a symbol or of the final pass
-  function automatic op_t decode(input state_t phase, input int issue);
+  // Operation decoded at one step of a symbol
+  function automatic op_t symbol_entry(input int step_index);
     op_t op;
     int  index;
+    int  block;
+    int  row;
+    int  column;
+    int  output_pol;
     op = '0;
-    if (phase == SYMBOL) begin
-      if (issue >= 3 && issue <= 20) begin
-        index = issue - 3;
-        op.valid = 1'b1;
-        op.kind = KIND_PI;
-        op.block = 1'((index / 3) % 2);
-        op.row = 2'(index / 6);
-        op.column = 2'(index % 3);
-        op.first = (index % 3 == 0);
-        op.last = (index % 3 == 2);
-      end else if (issue >= 21 && issue <= 26) begin
-        index = issue - 21;
-        op.valid = 1'b1;
-        op.kind = KIND_GAMMA;
-        op.block = 1'(index / 3);
-        op.row = 2'(index % 3);
-        op.first = (index % 3 == 0);
-        op.last = (index % 3 == 2);
-      end else if (issue >= 27 && issue <= 38) begin
-        index = issue - 27;
-        op.valid = 1'b1;
-        op.kind = KIND_ERROR;
-        op.output_pol = 1'(index / 6);
-        op.block = 1'((index % 6) / 3);
-        op.row = 2'(index % 3);
-        op.first = (index % 6 == 0);
-        op.last = (index % 6 == 5);
-      end else if (issue >= 41 && issue <= 52) begin
-        index = issue - 41;
-        op.valid = 1'b1;
-        op.kind = KIND_CROSS;
-        op.output_pol = 1'(index / 6);
-        op.block = 1'((index % 6) / 3);
-        op.row = 2'(index % 3);
-        op.first = 1'b1;
-        op.last = 1'b1;
-      end else if (issue >= 53 && issue <= 64) begin
-        index = issue - 53;
-        op.valid = 1'b1;
-        op.kind = KIND_MATRIX;
-        op.block = 1'(index / 6);
-        op.entry = 3'(index % 6);
-        op.row = entry_row(3'(index % 6));
-        op.column = entry_column(3'(index % 6));
-        op.first = 1'b1;
-        op.last = 1'b1;
-      end
-    end else if (phase == FINAL) begin
-      if (issue >= 3 && issue <= 38) begin
-        index = issue - 3;
-        op.valid = 1'b1;
-        op.kind = KIND_FINAL;
-        op.block = 1'(index / 18);
-        op.output_pol = 1'((index % 18) / 9);
-        op.row = 2'((index % 9) / 3);
-        op.column = 2'(index % 3);
-        op.first = (index % 3 == 0);
-        op.last = (index % 3 == 2);
-      end
+    block = 0;
+    row = 0;
+    column = 0;
+    output_pol = 0;
+    if (step_index >= PI_FIRST && step_index < PI_FIRST + 18) begin
+      index = step_index - PI_FIRST;
+      op.valid = 1'b1;
+      op.kind = KIND_PI;
+      block = index / 9;
+      row = (index % 9) / 3;
+      column = index % 3;
+      op.first = (column == 0);
+      op.last = (column == 2);
+    end else if ((step_index >= GAMMA_FIRST_0 && step_index < GAMMA_FIRST_0 + 3)
+                 || (step_index >= GAMMA_FIRST_1 && step_index < GAMMA_FIRST_1 + 3)) begin
+      block = (step_index >= GAMMA_FIRST_1) ? 1 : 0;
+      row = step_index - ((block == 1) ? GAMMA_FIRST_1 : GAMMA_FIRST_0);
+      op.valid = 1'b1;
+      op.kind = KIND_GAMMA;
+      op.first = (row == 0);
+      op.last = (row == 2);
+    end else if (step_index >= ERROR_FIRST && step_index < ERROR_FIRST + 12) begin
+      index = step_index - ERROR_FIRST;
+      op.valid = 1'b1;
+      op.kind = KIND_ERROR;
+      output_pol = index / 6;
+      block = (index % 6) / 3;
+      row = index % 3;
+      op.first = (index % 6 == 0);
+      op.last = (index % 6 == 5);
+    end else if ((step_index >= CROSS_FIRST && step_index < CROSS_FIRST + CROSS_EARLY)
+                 || (step_index >= CROSS_LATE && step_index < CROSS_LATE + 12 - CROSS_EARLY)) begin
+      index = (step_index >= CROSS_LATE) ? step_index - CROSS_LATE + CROSS_EARLY : step_index - CROSS_FIRST;
+      op.valid = 1'b1;
+      op.kind = KIND_CROSS;
+      output_pol = index / 6;
+      block = (index % 6) / 3;
+      row = index % 3;
+      op.first = 1'b1;
+      op.last = 1'b1;
+    end else if (step_index >= MATRIX_FIRST && step_index < MATRIX_FIRST + 12) begin
+      // Entries row by row, so that each gain is needed as late as possible
+      index = step_index - MATRIX_FIRST;
+      op.valid = 1'b1;
+      op.kind = KIND_MATRIX;
+      block = index / 6;
+      case (index % 6)
+        0: begin
+          row = 0;
+          column = 0;
+        end
+        1: begin
+          row = 0;
+          column = 1;
+        end
+        2: begin
+          row = 0;
+          column = 2;
+        end
+        3: begin
+          row = 1;
+          column = 1;
+        end
+        4: begin
+          row = 1;
+          column = 2;
+        end
+        default: begin
+          row = 2;
+          column = 2;
+        end
+      endcase
+      op.first = 1'b1;
+      op.last = 1'b1;
     end
-    if (op.kind == KIND_PI || op.kind == KIND_FINAL) begin
-      op.entry = entry_of(op.row, op.column);
+    op.block = 1'(block);
+    op.output_pol = 1'(output_pol);
+    op.entry = entry_of(row, column);
+    op.lower = (row > column);
+    op.pair = 3'(3 * block + row);
+    op.column_pair = 3'(3 * block + column);
+    op.vector = 4'(6 * output_pol + 3 * block + row);
+    op.tap = TAP_BITS'((2 * output_pol + block) * TAPS + CENTER - 1 + row);
+    return op;
+  endfunction
+
+  // Operation decoded at one step of the final pass
+  function automatic op_t final_entry(input int step_index);
+    op_t op;
+    int  index;
+    int  block;
+    int  row;
+    int  column;
+    int  output_pol;
+    op = '0;
+    if (step_index >= FINAL_FIRST && step_index < FINAL_FIRST + 36) begin
+      index = step_index - FINAL_FIRST;
+      block = index / 18;
+      output_pol = (index % 18) / 9;
+      row = (index % 9) / 3;
+      column = index % 3;
+      op.valid = 1'b1;
+      op.kind = KIND_FINAL;
+      op.block = 1'(block);
+      op.output_pol = 1'(output_pol);
+      op.entry = entry_of(row, column);
+      op.lower = (row > column);
+      op.first = (column == 0);
+      op.last = (column == 2);
+      op.pair = 3'(3 * block + row);
+      op.column_pair = 3'(3 * block + column);
+      op.vector = 4'(6 * output_pol + 3 * block + column);
+      op.tap = TAP_BITS'((2 * output_pol + block) * TAPS + CENTER - 1 + row);
     end
     return op;
   endfunction
 
-  // Scaler operation issued in a given cycle of a symbol
-  function automatic scale_op_t decode_scale(input int issue);
+  function automatic logic [SYMBOL_CYCLES-1:0][SCHEDULE_BITS-1:0] symbol_table();
+    logic [SYMBOL_CYCLES-1:0][SCHEDULE_BITS-1:0] table_bits;
+    for (int index = 0; index < SYMBOL_CYCLES; index++) begin
+      table_bits[index] = SCHEDULE_BITS'(symbol_entry(index) >> EXTRA_BITS);
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [FINAL_LAST:0][SCHEDULE_BITS-1:0] final_table();
+    logic [FINAL_LAST:0][SCHEDULE_BITS-1:0] table_bits;
+    for (int index = 0; index <= FINAL_LAST; index++) begin
+      table_bits[index] = SCHEDULE_BITS'(final_entry(index) >> EXTRA_BITS);
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [SYMBOL_CYCLES-1:0][SCHEDULE_BITS-1:0] SYMBOL_TABLE = symbol_table();
+  localparam logic [FINAL_LAST:0][SCHEDULE_BITS-1:0] FINAL_TABLE = final_table();
+
+  // Scaler operation decoded at one step of a symbol
+  function automatic scale_op_t scale_entry(input logic [6:0] step_index);
     scale_op_t op;
     op = '0;
     op.valid = 1'b1;
-    case (issue)
-      1: op.kind = SCALE_LAMBDA;
-      2: op.kind = SCALE_INVERSE;
-      37: op.kind = SCALE_ERROR;
-      43: begin
+    case (step_index)
+      7'(SCALE_LAMBDA_STEP): op.kind = SCALE_LAMBDA;
+      7'(SCALE_INVERSE_STEP): op.kind = SCALE_INVERSE;
+      7'(SCALE_ERROR_STEP_0): op.kind = SCALE_ERROR;
+      7'(SCALE_ERROR_STEP_1): begin
         op.kind = SCALE_ERROR;
         op.block = 1'b1;
       end
-      default: begin
-        op.valid = 1'b0;
-        if (issue >= 47 && issue <= 52) begin
-          op.valid = 1'b1;
-          op.kind = SCALE_NONE;
-          op.block = 1'((issue - 47) / 3);
-          op.row = 2'((issue - 47) % 3);
-        end
+      7'(SCALE_GAIN_FIRST_0): op.pair = 3'd0;
+      7'(SCALE_GAIN_FIRST_0 + 1): op.pair = 3'd1;
+      7'(SCALE_GAIN_FIRST_0 + 2): op.pair = 3'd2;
+      7'(SCALE_GAIN_FIRST_1): begin
+        op.block = 1'b1;
+        op.pair = 3'd3;
       end
+      7'(SCALE_GAIN_FIRST_1 + 1): begin
+        op.block = 1'b1;
+        op.pair = 3'd4;
+      end
+      7'(SCALE_GAIN_FIRST_1 + 2): begin
+        op.block = 1'b1;
+        op.pair = 3'd5;
+      end
+      default: op.valid = 1'b0;
     endcase
     return op;
   endfunction
+
+  assign active = (state != IDLE) && !burst_start && !rst;
+
+  // Decode the schedule one step ahead of the matrix read
+  always_comb begin
+    decoded = '0;
+    if (state == SYMBOL) begin
+      decoded = op_t'({SYMBOL_TABLE[step], EXTRA_BITS'(0)});
+    end else if (state == FINAL) begin
+      decoded = op_t'({FINAL_TABLE[step], EXTRA_BITS'(0)});
+    end
+    decoded.sample = (decoded.kind == KIND_PI) ? decoded.column_pair : decoded.pair;
+    decoded.desired_re = decoded.output_pol ? TRAIN_Y_RE[symbol] : TRAIN_X_RE[symbol];
+    decoded.desired_im = decoded.output_pol ? TRAIN_Y_IM[symbol] : TRAIN_X_IM[symbol];
+    case (decoded.kind)
+      KIND_PI: decoded.shift = 4'd10;
+      KIND_GAMMA: decoded.shift = 4'd4;
+      KIND_ERROR: decoded.shift = 4'd9;
+      KIND_CROSS: decoded.shift = 4'd6;
+      KIND_MATRIX: decoded.shift = 4'd3;
+      default: decoded.shift = 4'd9 - 4'(burst_shift);
+    endcase
+    scale_decoded = (state == SYMBOL) ? scale_entry(step) : '0;
+  end
+
+  // Carry each operation to the MAC and scaler inputs
+  always_ff @(posedge clk) begin
+    if (rst || burst_start) begin
+      op_read <= '0;
+      op_fetch <= '0;
+      op_round <= '0;
+      op_issue <= '0;
+      scale_read <= '0;
+      scale_fetch <= '0;
+      scale_round <= '0;
+      scale_issue <= '0;
+    end else begin
+      op_read <= decoded;
+      op_fetch <= op_read;
+      op_round <= op_fetch;
+      op_issue <= op_round;
+      scale_read <= scale_decoded;
+      scale_fetch <= scale_read;
+      scale_round <= scale_fetch;
+      scale_issue <= scale_round;
+    end
+  end
 
   // Pick the refined samples: tap k multiplies half-symbol sample 2n+1-k
   always_comb begin
@@ -313,48 +519,71 @@ module beq_rls #(
         offset = 1 - (CENTER - 1 + i);
         word = (offset >= 0) ? word_current : word_previous;
         part = word[32*q + 16*(offset & 1) +: 16];
-        sample_re[q][i] = part[7:0];
-        sample_im[q][i] = part[15:8];
-        scaled_re[q][i] = 16'(sample_re[q][i]) <<< burst_shift;
-        scaled_im[q][i] = 16'(sample_im[q][i]) <<< burst_shift;
+        sample_re[3*q + i] = part[7:0];
+        sample_im[3*q + i] = part[15:8];
       end
     end
   end
 
-  // Decode the operations for operand capture and matrix reads
-  assign capture_op = (state == SYMBOL || state == FINAL) ? decode(state, int'(step) + 1) : '0;
-  assign read_op = (state == SYMBOL || state == FINAL) ? decode(state, int'(step) + 3) : '0;
-  assign scale_op = (state == SYMBOL) ? decode_scale(int'(step) + 1) : '0;
-  assign scale_issue = scale_op.valid;
-
-  // Form the MAC operands
-  always_comb begin
-    logic signed [22:0] matrix_re;
-    logic signed [22:0] matrix_im;
-    logic signed [15:0] matrix_operand_re;
-    logic signed [15:0] matrix_operand_im;
-    int working_index;
-    int row;
-    int column;
-    int block;
-    int output_pol;
-
-    row = int'(capture_op.row);
-    column = int'(capture_op.column);
-    block = int'(capture_op.block);
-    output_pol = int'(capture_op.output_pol);
-    working_index = (2 * output_pol + block) * TAPS + CENTER - 1 + row;
-
-    matrix_re = matrix_data[block][22:0];
-    matrix_im = matrix_data[block][45:23];
-    matrix_operand_re = operand(42'(matrix_re), 7);
-    matrix_operand_im = operand(42'(matrix_im), 7);
-    if (row > column) begin
-      matrix_operand_im = -matrix_operand_im;
+  // Scale the samples, and negate the raw ones for the error
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 6; index++) begin
+      scaled_re[index] <= 16'(sample_re[index]) <<< burst_shift;
+      scaled_im[index] <= 16'(sample_im[index]) <<< burst_shift;
+      conjugate_im[index] <= -(16'(sample_im[index]) <<< burst_shift);
+      negated_re[index] <= -16'(sample_re[index]);
+      negated_im[index] <= -16'(sample_im[index]);
     end
+  end
 
-    mac_issue = capture_op.valid;
-    mac_negate = 1'b0;
+  // Read the matrix entries
+  always_comb begin
+    for (int block = 0; block < 2; block++) begin
+      matrix_read_enable[block] = op_read.valid && (op_read.kind == KIND_PI || op_read.kind == KIND_MATRIX
+                                  || op_read.kind == KIND_FINAL) && (int'(op_read.block) == block);
+      matrix_read_addr[block] = {2'b00, op_read.entry};
+    end
+  end
+
+  for (genvar block = 0; block < 2; block++) begin : matrices
+    beq_regfile_rls matrix (
+      .clk          (clk),
+      .read_enable  (matrix_read_enable[block]),
+      .read_addr    (matrix_read_addr[block]),
+      .read_data    (matrix_read[block]),
+      .write_enable (matrix_write_enable[block]),
+      .write_addr   (matrix_write_addr[block]),
+      .write_data   (matrix_write_data[block])
+    );
+  end
+
+  // Fetch the stored operands
+  always_ff @(posedge clk) begin
+    matrix_data_re <= op_fetch.block ? matrix_read[1][22:0] : matrix_read[0][22:0];
+    matrix_data_im <= op_fetch.block ? matrix_read[1][45:23] : matrix_read[0][45:23];
+    cross_fetched_re <= cross_re[op_fetch.vector];
+    cross_fetched_im <= cross_im[op_fetch.vector];
+    pi_fetched_re <= pi_re[op_fetch.column_pair];
+    pi_fetched_im <= pi_im[op_fetch.column_pair];
+  end
+
+  // Round the fetched operands
+  always_ff @(posedge clk) begin
+    matrix_operand_re <= matrix_operand(matrix_data_re, 1'b0);
+    matrix_operand_im <= matrix_operand(matrix_data_im, op_round.lower);
+    matrix_raw_re <= matrix_data_re;
+    matrix_raw_im <= matrix_data_im;
+    cross_operand_re <= clamp_operand((ACC_BITS'(cross_fetched_re) + ACC_BITS'(8)) >>> 4);
+    cross_operand_im <= clamp_operand((ACC_BITS'(cross_fetched_im) + ACC_BITS'(8)) >>> 4);
+    cross_addend_re <= cross_fetched_re;
+    cross_addend_im <= cross_fetched_im;
+    pi_operand_re <= -pi_fetched_re;
+    pi_operand_im <= pi_fetched_im;
+  end
+
+  // Select the MAC operands. The error and matrix updates subtract their products, so their b operands are
+  // negated, which is exact because every b operand is within 16 bits after negation.
+  always_comb begin
     mac_a_re = '0;
     mac_a_im = '0;
     mac_b_re = '0;
@@ -362,59 +591,56 @@ module beq_rls #(
     mac_addend_re = '0;
     mac_addend_im = '0;
     mac_addend_shift = 2'd0;
+    mac_bias_re = ACC_BITS'(1) <<< (op_issue.shift - 4'd1);
+    mac_bias_im = ACC_BITS'(1) <<< (op_issue.shift - 4'd1);
 
-    case (capture_op.kind)
+    case (op_issue.kind)
       KIND_PI: begin
         mac_a_re = matrix_operand_re;
         mac_a_im = matrix_operand_im;
-        mac_b_re = scaled_re[block][column];
-        mac_b_im = -scaled_im[block][column];
+        mac_b_re = scaled_re[op_issue.sample];
+        mac_b_im = conjugate_im[op_issue.sample];
       end
       KIND_GAMMA: begin
-        mac_a_re = pi_re[block][row];
-        mac_a_im = pi_im[block][row];
-        mac_b_re = scaled_re[block][row];
-        mac_b_im = scaled_im[block][row];
+        mac_a_re = pi_re[op_issue.pair];
+        mac_a_im = pi_im[op_issue.pair];
+        mac_b_re = scaled_re[op_issue.sample];
+        mac_b_im = scaled_im[op_issue.sample];
+        // 2 lp + round_4(x) = (x + 8 + 32 lp) >>> 4
+        mac_bias_re = (ACC_BITS'(lambda_power) <<< 5) | ACC_BITS'(8);
       end
       KIND_ERROR: begin
-        mac_negate = 1'b1;
-        mac_a_re = 16'(working_re[working_index] >>> 2);
-        mac_a_im = 16'(working_im[working_index] >>> 2);
-        mac_b_re = 16'(sample_re[block][row]);
-        mac_b_im = 16'(sample_im[block][row]);
-        if (capture_op.output_pol) begin
-          mac_addend_re = TRAIN_Y_RE[symbol] ? -23'sd128 : 23'sd128;
-          mac_addend_im = TRAIN_Y_IM[symbol] ? -23'sd128 : 23'sd128;
-        end else begin
-          mac_addend_re = TRAIN_X_RE[symbol] ? -23'sd128 : 23'sd128;
-          mac_addend_im = TRAIN_X_IM[symbol] ? -23'sd128 : 23'sd128;
-        end
+        mac_a_re = 16'(working_re[op_issue.tap] >>> 2);
+        mac_a_im = 16'(working_im[op_issue.tap] >>> 2);
+        mac_b_re = negated_re[op_issue.sample];
+        mac_b_im = negated_im[op_issue.sample];
+        mac_addend_re = op_issue.desired_re ? -23'sd128 : 23'sd128;
+        mac_addend_im = op_issue.desired_im ? -23'sd128 : 23'sd128;
         mac_addend_shift = 2'd3;
       end
       KIND_CROSS: begin
-        mac_a_re = weighted_re[output_pol];
-        mac_a_im = weighted_im[output_pol];
-        mac_b_re = scaled_re[block][row];
-        mac_b_im = -scaled_im[block][row];
-        mac_addend_re = 23'(cross_re[output_pol][block][row]);
-        mac_addend_im = 23'(cross_im[output_pol][block][row]);
+        mac_a_re = weighted_re[op_issue.output_pol];
+        mac_a_im = weighted_im[op_issue.output_pol];
+        mac_b_re = scaled_re[op_issue.sample];
+        mac_b_im = conjugate_im[op_issue.sample];
+        mac_addend_re = 23'(cross_addend_re);
+        mac_addend_im = 23'(cross_addend_im);
         mac_addend_shift = 2'd2;
       end
       KIND_MATRIX: begin
-        mac_negate = 1'b1;
-        mac_a_re = gain_re[block][row];
-        mac_a_im = gain_im[block][row];
-        mac_b_re = pi_re[block][column];
-        mac_b_im = -pi_im[block][column];
-        mac_addend_re = matrix_re;
-        mac_addend_im = matrix_im;
+        mac_a_re = gain_re[op_issue.pair];
+        mac_a_im = gain_im[op_issue.pair];
+        mac_b_re = pi_operand_re;
+        mac_b_im = pi_operand_im;
+        mac_addend_re = matrix_raw_re;
+        mac_addend_im = matrix_raw_im;
         mac_addend_shift = 2'd1;
       end
       KIND_FINAL: begin
         mac_a_re = matrix_operand_re;
         mac_a_im = matrix_operand_im;
-        mac_b_re = operand(42'(cross_re[output_pol][block][column]), 4);
-        mac_b_im = operand(42'(cross_im[output_pol][block][column]), 4);
+        mac_b_re = cross_operand_re;
+        mac_b_im = cross_operand_im;
       end
       default: begin
       end
@@ -422,80 +648,207 @@ module beq_rls #(
   end
 
   beq_rls_mac #(
-    .TAG_BITS ($bits(op_t)),
-    .ACC_BITS (42)
+    .TAG_BITS (OP_BITS),
+    .ACC_BITS (ACC_BITS)
   ) mac (
-    .clk          (clk),
-    .rst          (rst),
-    .issue        (mac_issue),
-    .first        (capture_op.first),
-    .last         (capture_op.last),
-    .negate       (mac_negate),
-    .a_re         (mac_a_re),
-    .a_im         (mac_a_im),
-    .b_re         (mac_b_re),
-    .b_im         (mac_b_im),
-    .addend_re    (mac_addend_re),
-    .addend_im    (mac_addend_im),
-    .addend_shift (mac_addend_shift),
-    .tag          (capture_op),
-    .result_valid (mac_valid),
-    .result_re    (mac_re),
-    .result_im    (mac_im),
-    .result_tag   (mac_tag)
+    .clk           (clk),
+    .rst           (rst),
+    .issue         (op_issue.valid),
+    .first         (op_issue.first),
+    .last          (op_issue.last),
+    .a_re          (mac_a_re),
+    .a_im          (mac_a_im),
+    .b_re          (mac_b_re),
+    .b_im          (mac_b_im),
+    .addend_re     (mac_addend_re),
+    .addend_im     (mac_addend_im),
+    .addend_shift  (mac_addend_shift),
+    .bias_re       (mac_bias_re),
+    .bias_im       (mac_bias_im),
+    .tag           (op_issue),
+    .result_valid  (mac_valid),
+    .result_re     (mac_re),
+    .result_im     (mac_im),
+    .result_tag    (mac_op)
   );
 
-  assign result_op = mac_tag;
+  // Shift out the fraction; the MAC added the rounding bias
+  assign rounded_re = mac_re >>> mac_op.shift;
+  assign rounded_im = mac_im >>> mac_op.shift;
 
-  // Form the scaler operands
+  // Store the results
+  always_ff @(posedge clk) begin
+    reciprocal_start <= '0;
+    matrix_write_enable <= '0;
+    final_valid <= 1'b0;
+
+    // Start each burst from P = P0 and zero cross vectors
+    if (state == LOAD) begin
+      for (int index = 0; index < 12; index++) begin
+        cross_re[index] <= '0;
+        cross_im[index] <= '0;
+      end
+    end
+
+    if (state == LOAD && step < 7'd6) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        matrix_write_enable[unit] <= 1'b1;
+        matrix_write_addr[unit] <= 5'(step);
+        matrix_write_data[unit] <= (step < 7'd3) ? {23'd0, P_INITIAL} : '0;
+      end
+    end
+
+    // Drop results still in the pipeline when a burst is abandoned
+    if (mac_valid && active) begin
+      case (mac_op.kind)
+        KIND_PI: begin
+          pi_re[mac_op.pair] <= clamp_operand(rounded_re);
+          pi_im[mac_op.pair] <= clamp_operand(rounded_im);
+        end
+        KIND_GAMMA: begin
+          if (rounded_re < ACC_BITS'(1)) begin
+            gamma[mac_op.block] <= 24'd1;
+          end else if (rounded_re > ACC_BITS'(GAMMA_LIMIT)) begin
+            gamma[mac_op.block] <= GAMMA_LIMIT;
+          end else begin
+            gamma[mac_op.block] <= 24'(rounded_re);
+          end
+          reciprocal_start[mac_op.block] <= 1'b1;
+        end
+        KIND_ERROR: begin
+          error_re[mac_op.output_pol] <= clamp_operand(rounded_re);
+          error_im[mac_op.output_pol] <= clamp_operand(rounded_im);
+        end
+        KIND_CROSS: begin
+          cross_re[mac_op.vector] <= 22'(saturate(rounded_re, 22));
+          cross_im[mac_op.vector] <= 22'(saturate(rounded_im, 22));
+        end
+        KIND_MATRIX: begin
+          matrix_write_enable[mac_op.block] <= 1'b1;
+          matrix_write_addr[mac_op.block] <= {2'b00, mac_op.entry};
+          if (mac_op.entry < 3'd3) begin
+            matrix_write_data[mac_op.block] <= {23'd0, 23'(saturate(rounded_re, 23))};
+          end else begin
+            matrix_write_data[mac_op.block] <= {23'(saturate(rounded_im, 23)), 23'(saturate(rounded_re, 23))};
+          end
+        end
+        KIND_FINAL: begin
+          final_valid <= 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // Limit the final correction; any value past 20 bits saturates the tap either way
+    final_tap <= mac_op.tap;
+    final_delta_re <= 20'(saturate(rounded_re, 20));
+    final_delta_im <= 20'(saturate(rounded_im, 20));
+    final_held_re <= working_re[mac_op.tap];
+    final_held_im <= working_im[mac_op.tap];
+  end
+
+  // Add the final correction to the held tap
+  always_ff @(posedge clk) begin
+    refined_valid <= final_valid && active;
+    refined_tap <= final_tap;
+    refined_re <= 18'(saturate(ACC_BITS'(final_held_re) + ACC_BITS'(final_delta_re), 18));
+    refined_im <= 18'(saturate(ACC_BITS'(final_held_im) + ACC_BITS'(final_delta_im), 18));
+  end
+
+  // Load and refine the working set
+  always_ff @(posedge clk) begin
+    if (refined_valid && active) begin
+      working_re[refined_tap] <= refined_re;
+      working_im[refined_tap] <= refined_im;
+    end
+
+    if (warm_load) begin
+      for (int index = 0; index < TAP_COUNT; index++) begin
+        working_re[index] <= warm_acc[36*index +: 18];
+        working_im[index] <= warm_acc[36*index + 18 +: 18];
+      end
+    end else if (state == IDLE && go && !go_warm && !rst && !burst_start) begin
+      for (int index = 0; index < TAP_COUNT; index++) begin
+        working_re[index] <= '0;
+        working_im[index] <= '0;
+      end
+      working_re[0 * TAPS + CENTER] <= 18'(seed_gain);
+      working_re[1 * TAPS + CENTER] <= seed_cross_re;
+      working_im[1 * TAPS + CENTER] <= -seed_cross_im;
+      working_re[2 * TAPS + CENTER] <= -seed_cross_re;
+      working_im[2 * TAPS + CENTER] <= -seed_cross_im;
+      working_re[3 * TAPS + CENTER] <= 18'(seed_gain);
+    end
+  end
+
+  // Select the scaler operands
   always_comb begin
-    int block;
-    int row;
-    block = int'(scale_op.block);
-    row = int'(scale_op.row);
     scale_x_re = '0;
     scale_x_im = '0;
     scale_factor = '0;
-    case (scale_op.kind)
+    scale_mode = 2'd0;
+    case (scale_issue.kind)
       SCALE_LAMBDA: begin
         scale_x_re = 17'(lambda_power);
         scale_factor = lambda_clamped;
+        scale_mode = 2'd1;
       end
       SCALE_INVERSE: begin
         scale_x_re = 17'(inverse_power);
         scale_factor = inverse_lambda;
+        scale_mode = 2'd2;
       end
       SCALE_ERROR: begin
-        scale_x_re = 17'(error_re[block]);
-        scale_x_im = 17'(error_im[block]);
+        scale_x_re = 17'(error_re[scale_issue.block]);
+        scale_x_im = 17'(error_im[scale_issue.block]);
         scale_factor = inverse_power;
       end
       default: begin
-        scale_x_re = 17'(pi_re[block][row]);
-        scale_x_im = 17'(pi_im[block][row]);
-        scale_factor = reciprocal[block];
+        scale_x_re = 17'(pi_re[scale_issue.pair]);
+        scale_x_im = 17'(pi_im[scale_issue.pair]);
+        scale_factor = reciprocal[scale_issue.block];
       end
     endcase
   end
 
   beq_rls_scaler #(
-    .TAG_BITS (6)
+    .TAG_BITS (SCALE_OP_BITS)
   ) scaler (
     .clk          (clk),
     .rst          (rst),
-    .issue        (scale_issue),
-    .mode         ((scale_op.kind == SCALE_LAMBDA) ? 2'd1 : (scale_op.kind == SCALE_INVERSE) ? 2'd2 : 2'd0),
+    .issue        (scale_issue.valid),
+    .mode         (scale_mode),
     .x_re         (scale_x_re),
     .x_im         (scale_x_im),
     .factor       (scale_factor),
-    .tag          (scale_op),
+    .tag          (scale_issue),
     .result_valid (scale_valid),
     .result_re    (scale_re),
     .result_im    (scale_im),
-    .result_tag   (scale_tag)
+    .result_tag   (scale_result_op)
   );
 
-  assign scale_result_op = scale_tag;
+  // Store the scaler results
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      lambda_power <= 16'h8000;
+      inverse_power <= 16'h4000;
+    end else if (scale_valid && active) begin
+      case (scale_result_op.kind)
+        SCALE_LAMBDA: lambda_power <= 16'(scale_re);
+        SCALE_INVERSE: inverse_power <= 16'(scale_re);
+        SCALE_ERROR: begin
+          weighted_re[scale_result_op.block] <= 16'(scale_re);
+          weighted_im[scale_result_op.block] <= 16'(scale_im);
+        end
+        default: begin
+          gain_re[scale_result_op.pair] <= 16'(scale_re);
+          gain_im[scale_result_op.pair] <= 16'(scale_im);
+        end
+      endcase
+    end
+  end
 
   // Reciprocal units, one per block; unit 0 also forms 1/lambda
   for (genvar block = 0; block < 2; block++) begin : reciprocals
@@ -618,173 +971,15 @@ module beq_rls #(
     if (state == SYMBOL && step == 7'd1) begin
       word_next <= train_data;
     end
-    if (state == SYMBOL && step == 7'(SYMBOL_CYCLES - 1)) begin
+    if (state == SYMBOL && step == 7'(WORD_SHIFT_STEP) && symbol != 4'd0) begin
       word_previous <= word_current;
       word_current <= word_next;
     end
   end
 
-  // Matrix reads and writes
-  always_comb begin
-    for (int block = 0; block < 2; block++) begin
-      matrix_read_enable[block] = read_op.valid && (read_op.kind == KIND_PI || read_op.kind == KIND_MATRIX
-                                  || read_op.kind == KIND_FINAL) && (int'(read_op.block) == block);
-      matrix_read_addr[block] = {2'b00, read_op.entry};
-    end
-  end
-
-  for (genvar block = 0; block < 2; block++) begin : matrices
-    beq_regfile_rls matrix (
-      .clk          (clk),
-      .read_enable  (matrix_read_enable[block]),
-      .read_addr    (matrix_read_addr[block]),
-      .read_data    (matrix_read[block]),
-      .write_enable (matrix_write_enable[block]),
-      .write_addr   (matrix_write_addr[block]),
-      .write_data   (matrix_write_data[block])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    matrix_data[0] <= matrix_read[0];
-    matrix_data[1] <= matrix_read[1];
-  end
-
-  // Store the MAC results
-  always_ff @(posedge clk) begin
-    int block;
-    int row;
-    int output_pol;
-    int working_index;
-    logic signed [41:0] value;
-    logic signed [41:0] delta_re;
-    logic signed [41:0] delta_im;
-    logic [4:0]         final_shift;
-
-    block = int'(result_op.block);
-    row = int'(result_op.row);
-    output_pol = int'(result_op.output_pol);
-    working_index = (2 * output_pol + block) * TAPS + CENTER - 1 + row;
-    final_shift = 5'd9 - 5'(burst_shift);
-
-    reciprocal_start <= '0;
-    matrix_write_enable <= '0;
-
-    // Start each burst from P = P0 and zero cross vectors
-    if (state == LOAD) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int q = 0; q < 2; q++) begin
-          for (int i = 0; i < 3; i++) begin
-            cross_re[p][q][i] <= '0;
-            cross_im[p][q][i] <= '0;
-          end
-        end
-      end
-    end
-
-    if (state == LOAD && step < 7'd6) begin
-      for (int unit = 0; unit < 2; unit++) begin
-        matrix_write_enable[unit] <= 1'b1;
-        matrix_write_addr[unit] <= 5'(step);
-        matrix_write_data[unit] <= (step < 7'd3) ? {23'd0, P_INITIAL} : '0;
-      end
-    end
-
-    // Drop results still in the pipeline when a burst is abandoned
-    if (mac_valid && !rst && !burst_start && state != IDLE) begin
-      case (result_op.kind)
-        KIND_PI: begin
-          pi_re[block][row] <= operand(mac_re, 10);
-          pi_im[block][row] <= operand(mac_im, 10);
-        end
-        KIND_GAMMA: begin
-          value = $signed(42'(lambda_power)) * 42'sd2 + ((mac_re + 42'sd8) >>> 4);
-          if (value < 42'sd1) begin
-            gamma[block] <= 24'd1;
-          end else if (value > 42'(GAMMA_LIMIT)) begin
-            gamma[block] <= GAMMA_LIMIT;
-          end else begin
-            gamma[block] <= 24'(value);
-          end
-          reciprocal_start[block] <= 1'b1;
-        end
-        KIND_ERROR: begin
-          error_re[output_pol] <= operand(mac_re, 9);
-          error_im[output_pol] <= operand(mac_im, 9);
-        end
-        KIND_CROSS: begin
-          cross_re[output_pol][block][row] <= 22'(saturate((mac_re + 42'sd32) >>> 6, 22));
-          cross_im[output_pol][block][row] <= 22'(saturate((mac_im + 42'sd32) >>> 6, 22));
-        end
-        KIND_MATRIX: begin
-          matrix_write_enable[block] <= 1'b1;
-          matrix_write_addr[block] <= {2'b00, result_op.entry};
-          if (result_op.entry < 3'd3) begin
-            matrix_write_data[block] <= {23'd0, 23'(saturate((mac_re + 42'sd4) >>> 3, 23))};
-          end else begin
-            matrix_write_data[block] <= {23'(saturate((mac_im + 42'sd4) >>> 3, 23)),
-                                         23'(saturate((mac_re + 42'sd4) >>> 3, 23))};
-          end
-        end
-        KIND_FINAL: begin
-          delta_re = (mac_re + (42'sd1 <<< (final_shift - 5'd1))) >>> final_shift;
-          delta_im = (mac_im + (42'sd1 <<< (final_shift - 5'd1))) >>> final_shift;
-          working_re[working_index] <= 18'(saturate(42'(working_re[working_index]) + delta_re, 18));
-          working_im[working_index] <= 18'(saturate(42'(working_im[working_index]) + delta_im, 18));
-        end
-        default: begin
-        end
-      endcase
-    end
-
-    // Load the held taps
-    if (warm_load) begin
-      for (int index = 0; index < 4*TAPS; index++) begin
-        working_re[index] <= warm_acc[36*index +: 18];
-        working_im[index] <= warm_acc[36*index + 18 +: 18];
-      end
-    end else if (state == IDLE && go && !go_warm && !rst && !burst_start) begin
-      for (int index = 0; index < 4*TAPS; index++) begin
-        working_re[index] <= '0;
-        working_im[index] <= '0;
-      end
-      working_re[0 * TAPS + CENTER] <= 18'(seed_gain);
-      working_re[1 * TAPS + CENTER] <= seed_cross_re;
-      working_im[1 * TAPS + CENTER] <= -seed_cross_im;
-      working_re[2 * TAPS + CENTER] <= -seed_cross_re;
-      working_im[2 * TAPS + CENTER] <= -seed_cross_im;
-      working_re[3 * TAPS + CENTER] <= 18'(seed_gain);
-    end
-  end
-
-  // Store the scaler results
-  always_ff @(posedge clk) begin
-    int block;
-    int row;
-    block = int'(scale_result_op.block);
-    row = int'(scale_result_op.row);
-    if (state == LOAD) begin
-      lambda_power <= 16'h8000;
-      inverse_power <= 16'h4000;
-    end else if (scale_valid && state != IDLE) begin
-      case (scale_result_op.kind)
-        SCALE_LAMBDA: lambda_power <= 16'(scale_re);
-        SCALE_INVERSE: inverse_power <= 16'(scale_re);
-        SCALE_ERROR: begin
-          weighted_re[block] <= 16'(scale_re);
-          weighted_im[block] <= 16'(scale_im);
-        end
-        default: begin
-          gain_re[block][row] <= 16'(scale_re);
-          gain_im[block][row] <= 16'(scale_im);
-        end
-      endcase
-    end
-  end
-
   // Present the working set
   always_comb begin
-    for (int index = 0; index < 4*TAPS; index++) begin
+    for (int index = 0; index < TAP_COUNT; index++) begin
       working_set[36*index +: 18] = working_re[index];
       working_set[36*index + 18 +: 18] = working_im[index];
     end
