@@ -291,7 +291,8 @@ in it is placed by hand in the RTL, and synthesis does not retime.
      - Sample copies, one per sub-filter, and the LMS sample entry
    * - P1
      - E(i+1)
-     - Partial products, the low and high halves of the tap in separate products
+     - Tap products from radix-4 Booth digits of the sample, each kept as a sum word and a carry
+       word
    * - P2
      - E(i+2)
      - Group sums of taps 2g and 2g+1 of one filter cycle
@@ -306,13 +307,13 @@ in it is placed by hand in the RTL, and synthesis does not retime.
      - Rounded and saturated symbol
    * - E
      - E(i+6)
-     - Slicer error of the sub-filter being updated, with its samples
+     - Slicer error of the sub-filter being updated, with its samples recoded as Booth digits
    * - G1
      - E(i+7)
-     - Gradient partial products
+     - Gradient products as sum and carry words
    * - G2
      - E(i+8)
-     - Gradient g_k
+     - Gradient g_k shifted right by the step size
    * - A
      - E(i+9)
      - Accumulators of the sub-filter being updated

@@ -36,7 +36,7 @@ module beq_config_regs
 
   logic [3:0]           step_q;
   logic [15:0]          lambda_q;
-  logic [31:0]          counter_q [COUNTERS];
+  logic [31:0]          counter_value [COUNTERS];
   logic [COUNTERS-1:0]  events;
   logic [SLOT_BITS-1:0] window_q;
   logic [31:0]          read_q;
@@ -60,14 +60,29 @@ module beq_config_regs
   assign events = {packet_error, rls_overrun, warm_fail, reject_overlap,
                    reject_horizon, reject_late, reject_short, accepted};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  // Step each counter by bytes
+  // The carry into each upper byte is registered at the event before, when the bytes below it turned all
+  // ones, so an event only enables the counter and no carry runs further than eight bits in one cycle.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [31:0] value_q;
+    logic [3:1]  carry_q;
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        counter_q[index] <= '0;
+        value_q <= '0;
+        carry_q <= '0;
       end else if (events[index]) begin
-        counter_q[index] <= counter_q[index] + 32'd1;
+        value_q[7:0] <= value_q[7:0] + 8'd1;
+        value_q[15:8] <= value_q[15:8] + 8'(carry_q[1]);
+        value_q[23:16] <= value_q[23:16] + 8'(carry_q[2]);
+        value_q[31:24] <= value_q[31:24] + 8'(carry_q[3]);
+        carry_q[1] <= (value_q[7:0] == 8'hFE);
+        carry_q[2] <= (value_q[15:0] == 16'hFFFE);
+        carry_q[3] <= (value_q[23:0] == 24'hFFFFFE);
       end
     end
+
+    assign counter_value[index] = value_q;
   end
 
   // Fill the window by word or from a slot
@@ -108,14 +123,14 @@ module beq_config_regs
         REG_STEP:           read_q <= {28'h0, step_q};
         REG_LAMBDA:         read_q <= {16'h0, lambda_q};
         REG_VALID_COUNT:    read_q <= count;
-        REG_ACCEPTED:       read_q <= counter_q[0];
-        REG_REJECT_SHORT:   read_q <= counter_q[1];
-        REG_REJECT_LATE:    read_q <= counter_q[2];
-        REG_REJECT_HORIZON: read_q <= counter_q[3];
-        REG_REJECT_OVERLAP: read_q <= counter_q[4];
-        REG_WARM_FAILS:     read_q <= counter_q[5];
-        REG_RLS_OVERRUNS:   read_q <= counter_q[6];
-        REG_PACKET_ERRORS:  read_q <= counter_q[7];
+        REG_ACCEPTED:       read_q <= counter_value[0];
+        REG_REJECT_SHORT:   read_q <= counter_value[1];
+        REG_REJECT_LATE:    read_q <= counter_value[2];
+        REG_REJECT_HORIZON: read_q <= counter_value[3];
+        REG_REJECT_OVERLAP: read_q <= counter_value[4];
+        REG_WARM_FAILS:     read_q <= counter_value[5];
+        REG_RLS_OVERRUNS:   read_q <= counter_value[6];
+        REG_PACKET_ERRORS:  read_q <= counter_value[7];
         default:            read_q <= '0;
       endcase
     end

@@ -15,8 +15,8 @@ module beq_filter_branch #(
 );
 
   localparam int GROUPS = (TAPS + 1) / 2;
-  localparam int PART_WIDTH = 14;
   localparam int GROUP_WIDTH = 19;
+  localparam int PRODUCT_WIDTH = GROUP_WIDTH;
 
   logic bank_clk;
 
@@ -37,39 +37,136 @@ module beq_filter_branch #(
     sample_copy <= sample;
   end
 
-  // Form partial products on the low and high tap halves
-  logic signed [PART_WIDTH-1:0] re_low  [TAPS];
-  logic signed [PART_WIDTH-1:0] re_high [TAPS];
-  logic signed [PART_WIDTH-1:0] im_low  [TAPS];
-  logic signed [PART_WIDTH-1:0] im_high [TAPS];
+  // Recode a sample component into radix-4 Booth digits
+  // Each digit is {negative, one, two}. A zero digit is never negative.
+  function automatic logic [11:0] booth_digits(input logic [7:0] value);
+    logic [8:0] bits;
+
+    bits = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] group;
+
+      group = bits[2*j +: 3];
+      booth_digits[3*j+1] = group[1] ^ group[0];
+      booth_digits[3*j+2] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      booth_digits[3*j] = group[2] & ~(group[1] & group[0]);
+    end
+  endfunction
+
+  // Select one Booth row of a tap product
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_row(
+    input logic              negative,
+    input logic              one,
+    input logic              two,
+    input logic signed [9:0] tap,
+    input int                position
+  );
+    logic [PRODUCT_WIDTH-1:0] extended;
+    logic [PRODUCT_WIDTH-1:0] multiple;
+
+    extended = {{(PRODUCT_WIDTH-10){tap[9]}}, tap};
+    multiple = '0;
+    if (one) begin
+      multiple = extended;
+    end
+    if (two) begin
+      multiple = extended << 1;
+    end
+    if (negative) begin
+      multiple = ~multiple;
+    end
+    return multiple << (2 * position);
+  endfunction
+
+  // Add three rows without carry propagation
+  function automatic logic [2*PRODUCT_WIDTH-1:0] compress(
+    input logic [PRODUCT_WIDTH-1:0] a,
+    input logic [PRODUCT_WIDTH-1:0] b,
+    input logic [PRODUCT_WIDTH-1:0] c
+  );
+    logic [PRODUCT_WIDTH-1:0] carry;
+
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  // Reduce nine rows to a sum and a carry word
+  function automatic logic [2*PRODUCT_WIDTH-1:0] reduce(input logic [8:0][PRODUCT_WIDTH-1:0] rows);
+    logic [2*PRODUCT_WIDTH-1:0] first [3];
+    logic [2*PRODUCT_WIDTH-1:0] second [2];
+    logic [2*PRODUCT_WIDTH-1:0] third;
+
+    for (int t = 0; t < 3; t++) begin
+      first[t] = compress(rows[3*t], rows[3*t+1], rows[3*t+2]);
+    end
+    second[0] = compress(first[0][0 +: PRODUCT_WIDTH], first[0][PRODUCT_WIDTH +: PRODUCT_WIDTH],
+                         first[1][0 +: PRODUCT_WIDTH]);
+    second[1] = compress(first[1][PRODUCT_WIDTH +: PRODUCT_WIDTH], first[2][0 +: PRODUCT_WIDTH],
+                         first[2][PRODUCT_WIDTH +: PRODUCT_WIDTH]);
+    third = compress(second[0][0 +: PRODUCT_WIDTH], second[0][PRODUCT_WIDTH +: PRODUCT_WIDTH],
+                     second[1][0 +: PRODUCT_WIDTH]);
+    return compress(third[0 +: PRODUCT_WIDTH], third[PRODUCT_WIDTH +: PRODUCT_WIDTH],
+                    second[1][PRODUCT_WIDTH +: PRODUCT_WIDTH]);
+  endfunction
+
+  // Form the tap products in carry-save form
+  // The samples are the Booth multipliers and the taps the multiples, so the tap register drives only
+  // row selects. The last row adds back the ones dropped by negating rows. Sum and carry words are exact
+  // modulo 2^PRODUCT_WIDTH, which holds any sum of two tap products.
+  logic [PRODUCT_WIDTH-1:0] product_re_sum   [TAPS];
+  logic [PRODUCT_WIDTH-1:0] product_re_carry [TAPS];
+  logic [PRODUCT_WIDTH-1:0] product_im_sum   [TAPS];
+  logic [PRODUCT_WIDTH-1:0] product_im_carry [TAPS];
 
   always_ff @(posedge bank_clk) begin
+    logic [11:0] digits_re [2];
+    logic [11:0] digits_im [2];
+    logic [3:0]  flipped [2];
+
+    // Recode the even and odd samples, with the signs of the negated imaginary part
+    for (int half = 0; half < 2; half++) begin
+      digits_re[half] = booth_digits(sample_copy[16*half +: 8]);
+      digits_im[half] = booth_digits(sample_copy[16*half+8 +: 8]);
+      for (int j = 0; j < 4; j++) begin
+        flipped[half][j] = (digits_im[half][3*j+1] | digits_im[half][3*j+2]) & ~digits_im[half][3*j];
+      end
+    end
+
     for (int k = 0; k < TAPS; k++) begin
-      logic signed [7:0] s_re;
-      logic signed [7:0] s_im;
-      logic signed [5:0] h_re_low;
-      logic signed [5:0] h_im_low;
-      logic signed [4:0] h_re_high;
-      logic signed [4:0] h_im_high;
+      logic [11:0]              sample_re;
+      logic [11:0]              sample_im;
+      logic [3:0]               negated_im;
+      logic signed [9:0]        h_re;
+      logic signed [9:0]        h_im;
+      logic [8:0][PRODUCT_WIDTH-1:0] rows_re;
+      logic [8:0][PRODUCT_WIDTH-1:0] rows_im;
 
       // Even taps take the odd (newer) sample of the word
-      if (k % 2 == 0) begin
-        s_re = sample_copy[23:16];
-        s_im = sample_copy[31:24];
-      end else begin
-        s_re = sample_copy[7:0];
-        s_im = sample_copy[15:8];
+      sample_re = digits_re[1 - k % 2];
+      sample_im = digits_im[1 - k % 2];
+      negated_im = flipped[1 - k % 2];
+      h_re = taps[20*k +: 10];
+      h_im = taps[20*k+10 +: 10];
+
+      for (int j = 0; j < 4; j++) begin
+        rows_re[j] = booth_row(sample_re[3*j], sample_re[3*j+1], sample_re[3*j+2], h_re, j);
+        rows_re[j+4] = booth_row(negated_im[j], sample_im[3*j+1], sample_im[3*j+2], h_im, j);
+        rows_im[j] = booth_row(sample_re[3*j], sample_re[3*j+1], sample_re[3*j+2], h_im, j);
+        rows_im[j+4] = booth_row(sample_im[3*j], sample_im[3*j+1], sample_im[3*j+2], h_re, j);
       end
 
-      h_re_low = {1'b0, taps[20*k +: 5]};
-      h_re_high = taps[20*k+5 +: 5];
-      h_im_low = {1'b0, taps[20*k+10 +: 5]};
-      h_im_high = taps[20*k+15 +: 5];
+      // Put the negation ones of both halves into one row, two bits per digit
+      rows_re[8] = '0;
+      rows_im[8] = '0;
+      for (int j = 0; j < 4; j++) begin
+        rows_re[8][2*j] = sample_re[3*j] ^ negated_im[j];
+        rows_re[8][2*j+1] = sample_re[3*j] & negated_im[j];
+        rows_im[8][2*j] = sample_re[3*j] ^ sample_im[3*j];
+        rows_im[8][2*j+1] = sample_re[3*j] & sample_im[3*j];
+      end
 
-      re_low[k] <= s_re * h_re_low - s_im * h_im_low;
-      re_high[k] <= s_re * h_re_high - s_im * h_im_high;
-      im_low[k] <= s_re * h_im_low + s_im * h_re_low;
-      im_high[k] <= s_re * h_im_high + s_im * h_re_high;
+      {product_re_carry[k], product_re_sum[k]} <= reduce(rows_re);
+      {product_im_carry[k], product_im_sum[k]} <= reduce(rows_im);
     end
   end
 
@@ -79,14 +176,14 @@ module beq_filter_branch #(
 
   always_ff @(posedge bank_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic signed [GROUP_WIDTH-1:0] total_re;
-      logic signed [GROUP_WIDTH-1:0] total_im;
+      logic [GROUP_WIDTH-1:0] total_re;
+      logic [GROUP_WIDTH-1:0] total_im;
 
-      total_re = 32 * re_high[2*g] + re_low[2*g];
-      total_im = 32 * im_high[2*g] + im_low[2*g];
+      total_re = product_re_sum[2*g] + product_re_carry[2*g];
+      total_im = product_im_sum[2*g] + product_im_carry[2*g];
       if (2 * g + 1 < TAPS) begin
-        total_re = total_re + 32 * re_high[2*g+1] + re_low[2*g+1];
-        total_im = total_im + 32 * im_high[2*g+1] + im_low[2*g+1];
+        total_re = product_re_sum[2*g] + product_re_carry[2*g] + product_re_sum[2*g+1] + product_re_carry[2*g+1];
+        total_im = product_im_sum[2*g] + product_im_carry[2*g] + product_im_sum[2*g+1] + product_im_carry[2*g+1];
       end
       group_re[g] <= total_re;
       group_im[g] <= total_im;

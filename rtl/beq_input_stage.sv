@@ -44,11 +44,23 @@ module beq_input_stage #(
     .gated_clk   (count_clk)
   );
 
+  // Step the low byte and carry into the upper bytes
+  // Each upper byte adds a carry that was registered at the step before, when the bytes below it turned
+  // all ones, so no carry runs further than eight bits in one cycle.
+  logic [3:1] carry_q;
+
   always_ff @(posedge count_clk) begin
     if (rst) begin
       count_q <= '0;
+      carry_q <= '0;
     end else begin
-      count_q <= count_q + 32'd1;
+      count_q[7:0] <= count_q[7:0] + 8'd1;
+      count_q[15:8] <= count_q[15:8] + 8'(carry_q[1]);
+      count_q[23:16] <= count_q[23:16] + 8'(carry_q[2]);
+      count_q[31:24] <= count_q[31:24] + 8'(carry_q[3]);
+      carry_q[1] <= (count_q[7:0] == 8'hFE);
+      carry_q[2] <= (count_q[15:0] == 16'hFFFE);
+      carry_q[3] <= (count_q[23:0] == 24'hFFFFFE);
     end
   end
 

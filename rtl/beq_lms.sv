@@ -21,8 +21,8 @@ module beq_lms #(
   localparam int GROUPS = (TAPS + 1) / 2;
   localparam int SAMPLE_STAGES = 6;
   localparam int UPDATE_STAGES = 9;
-  localparam int PART_WIDTH = 16;
-  localparam int GRADIENT_WIDTH = 20;
+  // The slicer error is at most 384 in magnitude, so a gradient part stays within 18 bits.
+  localparam int GRADIENT_WIDTH = 18;
 
   logic bank_clk;
   logic shadow_clk;
@@ -51,12 +51,16 @@ module beq_lms #(
     shadow <= shadow_data;
   end
 
-  // Latch the step size at the swap
-  logic [3:0] step_value;
+  // Latch the step size at the swap as one-hot shift selects
+  // The selects drive every gradient bit, so they are decoded here to keep the decode and its fan-out tree
+  // out of the gradient shift.
+  logic [3:0] shift_coarse;
+  logic [3:0] shift_fine;
 
   always_ff @(posedge bank_clk) begin
     if (swap) begin
-      step_value <= step;
+      shift_coarse <= 4'b0001 << step[3:2];
+      shift_fine <= 4'b0001 << step[1:0];
     end
   end
 
@@ -133,10 +137,27 @@ module beq_lms #(
     end
   end
 
+  // Recode a sample component into radix-4 Booth digits
+  // Each digit is {negative, one, two}. A zero digit is never negative, so the negation carry below
+  // depends on the sample alone.
+  function automatic logic [11:0] booth_digits(input logic [7:0] value);
+    logic [8:0] bits;
+
+    bits = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] group;
+
+      group = bits[2*j +: 3];
+      booth_digits[3*j+1] = group[1] ^ group[0];
+      booth_digits[3*j+2] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      booth_digits[3*j] = group[2] & ~(group[1] & group[0]);
+    end
+  endfunction
+
   // Form the slicer error of the updated output
   logic signed [10:0]   error_re;
   logic signed [10:0]   error_im;
-  logic [TAPS*16-1:0]   error_sample;
+  logic [TAPS*28-1:0]   error_sample;
 
   always_ff @(posedge bank_clk) begin
     logic signed [9:0] out_re;
@@ -151,42 +172,149 @@ module beq_lms #(
     end
     error_re <= (out_re < 0 ? -128 : 128) - out_re;
     error_im <= (out_im < 0 ? -128 : 128) - out_im;
-    error_sample <= sample_delay[SAMPLE_STAGES-1];
-  end
 
-  // Form gradient partial products on the sample nibbles
-  logic signed [PART_WIDTH-1:0] re_low  [TAPS];
-  logic signed [PART_WIDTH-1:0] re_high [TAPS];
-  logic signed [PART_WIDTH-1:0] im_low  [TAPS];
-  logic signed [PART_WIDTH-1:0] im_high [TAPS];
-
-  always_ff @(posedge bank_clk) begin
+    // Recode the samples, with the signs of the negated imaginary part
     for (int k = 0; k < TAPS; k++) begin
-      logic signed [4:0] s_re_low;
-      logic signed [4:0] s_im_low;
-      logic signed [3:0] s_re_high;
-      logic signed [3:0] s_im_high;
+      logic [11:0] digits_re;
+      logic [11:0] digits_im;
 
-      s_re_low = {1'b0, error_sample[16*k +: 4]};
-      s_re_high = error_sample[16*k+4 +: 4];
-      s_im_low = {1'b0, error_sample[16*k+8 +: 4]};
-      s_im_high = error_sample[16*k+12 +: 4];
-
-      re_low[k] <= error_re * s_re_low + error_im * s_im_low;
-      re_high[k] <= error_re * s_re_high + error_im * s_im_high;
-      im_low[k] <= error_im * s_re_low - error_re * s_im_low;
-      im_high[k] <= error_im * s_re_high - error_re * s_im_high;
+      digits_re = booth_digits(sample_delay[SAMPLE_STAGES-1][16*k +: 8]);
+      digits_im = booth_digits(sample_delay[SAMPLE_STAGES-1][16*k+8 +: 8]);
+      error_sample[28*k +: 12] <= digits_re;
+      error_sample[28*k+12 +: 12] <= digits_im;
+      for (int j = 0; j < 4; j++) begin
+        error_sample[28*k+24+j] <= (digits_im[3*j+1] | digits_im[3*j+2]) & ~digits_im[3*j];
+      end
     end
   end
 
-  // Combine into the gradient e * conj(s)
+  // Select one Booth row of the gradient
+  function automatic logic [GRADIENT_WIDTH-1:0] booth_row(
+    input logic               negative,
+    input logic               one,
+    input logic               two,
+    input logic signed [10:0] error,
+    input int                 position
+  );
+    logic [GRADIENT_WIDTH-1:0] extended;
+    logic [GRADIENT_WIDTH-1:0] multiple;
+
+    extended = {{(GRADIENT_WIDTH-11){error[10]}}, error};
+    multiple = '0;
+    if (one) begin
+      multiple = extended;
+    end
+    if (two) begin
+      multiple = extended << 1;
+    end
+    if (negative) begin
+      multiple = ~multiple;
+    end
+    return multiple << (2 * position);
+  endfunction
+
+  // Add three rows without carry propagation
+  function automatic logic [2*GRADIENT_WIDTH-1:0] compress(
+    input logic [GRADIENT_WIDTH-1:0] a,
+    input logic [GRADIENT_WIDTH-1:0] b,
+    input logic [GRADIENT_WIDTH-1:0] c
+  );
+    logic [GRADIENT_WIDTH-1:0] carry;
+
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  // Reduce nine rows to a sum and a carry word
+  function automatic logic [2*GRADIENT_WIDTH-1:0] reduce(input logic [8:0][GRADIENT_WIDTH-1:0] rows);
+    logic [2*GRADIENT_WIDTH-1:0] first [3];
+    logic [2*GRADIENT_WIDTH-1:0] second [2];
+    logic [2*GRADIENT_WIDTH-1:0] third;
+
+    for (int t = 0; t < 3; t++) begin
+      first[t] = compress(rows[3*t], rows[3*t+1], rows[3*t+2]);
+    end
+    second[0] = compress(first[0][0 +: GRADIENT_WIDTH], first[0][GRADIENT_WIDTH +: GRADIENT_WIDTH],
+                         first[1][0 +: GRADIENT_WIDTH]);
+    second[1] = compress(first[1][GRADIENT_WIDTH +: GRADIENT_WIDTH], first[2][0 +: GRADIENT_WIDTH],
+                         first[2][GRADIENT_WIDTH +: GRADIENT_WIDTH]);
+    third = compress(second[0][0 +: GRADIENT_WIDTH], second[0][GRADIENT_WIDTH +: GRADIENT_WIDTH],
+                     second[1][0 +: GRADIENT_WIDTH]);
+    return compress(third[0 +: GRADIENT_WIDTH], third[GRADIENT_WIDTH +: GRADIENT_WIDTH],
+                    second[1][GRADIENT_WIDTH +: GRADIENT_WIDTH]);
+  endfunction
+
+  // Form the gradient e * conj(s) in carry-save form
+  // The rows are Booth multiples of the error, and the last row adds back the ones dropped by
+  // negating rows. The sum and carry words are exact modulo 2^GRADIENT_WIDTH.
+  logic [GRADIENT_WIDTH-1:0] product_re_sum   [TAPS];
+  logic [GRADIENT_WIDTH-1:0] product_re_carry [TAPS];
+  logic [GRADIENT_WIDTH-1:0] product_im_sum   [TAPS];
+  logic [GRADIENT_WIDTH-1:0] product_im_carry [TAPS];
+
+  always_ff @(posedge bank_clk) begin
+    for (int k = 0; k < TAPS; k++) begin
+      logic [11:0]               digits_re;
+      logic [11:0]               digits_im;
+      logic [3:0]                flipped;
+      logic [8:0][GRADIENT_WIDTH-1:0] rows_re;
+      logic [8:0][GRADIENT_WIDTH-1:0] rows_im;
+
+      digits_re = error_sample[28*k +: 12];
+      digits_im = error_sample[28*k+12 +: 12];
+      flipped = error_sample[28*k+24 +: 4];
+
+      for (int j = 0; j < 4; j++) begin
+        rows_re[j] = booth_row(digits_re[3*j], digits_re[3*j+1], digits_re[3*j+2], error_re, j);
+        rows_re[j+4] = booth_row(digits_im[3*j], digits_im[3*j+1], digits_im[3*j+2], error_im, j);
+        rows_im[j] = booth_row(digits_re[3*j], digits_re[3*j+1], digits_re[3*j+2], error_im, j);
+        rows_im[j+4] = booth_row(flipped[j], digits_im[3*j+1], digits_im[3*j+2], error_re, j);
+      end
+
+      // Put the negation ones of both halves into one row, two bits per digit
+      rows_re[8] = '0;
+      rows_im[8] = '0;
+      for (int j = 0; j < 4; j++) begin
+        rows_re[8][2*j] = digits_re[3*j] ^ digits_im[3*j];
+        rows_re[8][2*j+1] = digits_re[3*j] & digits_im[3*j];
+        rows_im[8][2*j] = digits_re[3*j] ^ flipped[j];
+        rows_im[8][2*j+1] = digits_re[3*j] & flipped[j];
+      end
+
+      {product_re_carry[k], product_re_sum[k]} <= reduce(rows_re);
+      {product_im_carry[k], product_im_sum[k]} <= reduce(rows_im);
+    end
+  end
+
+  // Shift a gradient right by the step size
+  function automatic logic signed [GRADIENT_WIDTH-1:0] scale(
+    input logic signed [GRADIENT_WIDTH-1:0] value,
+    input logic [3:0]                       coarse,
+    input logic [3:0]                       fine
+  );
+    logic signed [GRADIENT_WIDTH-1:0] partial;
+    logic signed [GRADIENT_WIDTH-1:0] shifted;
+
+    partial = '0;
+    for (int c = 0; c < 4; c++) begin
+      shifted = value >>> (4 * c);
+      partial = partial | ({GRADIENT_WIDTH{coarse[c]}} & shifted);
+    end
+    scale = '0;
+    for (int f = 0; f < 4; f++) begin
+      shifted = partial >>> f;
+      scale = scale | ({GRADIENT_WIDTH{fine[f]}} & shifted);
+    end
+  endfunction
+
+  // Resolve and scale the gradient g_k >>> mu
   logic signed [GRADIENT_WIDTH-1:0] gradient_re [TAPS];
   logic signed [GRADIENT_WIDTH-1:0] gradient_im [TAPS];
 
   always_ff @(posedge bank_clk) begin
     for (int k = 0; k < TAPS; k++) begin
-      gradient_re[k] <= 16 * re_high[k] + re_low[k];
-      gradient_im[k] <= 16 * im_high[k] + im_low[k];
+      gradient_re[k] <= scale(product_re_sum[k] + product_re_carry[k], shift_coarse, shift_fine);
+      gradient_im[k] <= scale(product_im_sum[k] + product_im_carry[k], shift_coarse, shift_fine);
     end
   end
 
@@ -196,18 +324,24 @@ module beq_lms #(
   logic [TAPS*36-1:0] current;
 
   always_ff @(posedge bank_clk) begin
-    current <= accumulators[36*TAPS*select[UPDATE_STAGES-2] +: 36*TAPS];
+    case (select[UPDATE_STAGES-2])
+      2'd0: current <= accumulators[0 +: 36*TAPS];
+      2'd1: current <= accumulators[36*TAPS +: 36*TAPS];
+      2'd2: current <= accumulators[72*TAPS +: 36*TAPS];
+      default: current <= accumulators[108*TAPS +: 36*TAPS];
+    endcase
   end
 
-  // Scale and add to the target accumulators
-  function automatic logic [17:0] saturate_accumulator(input logic signed [20:0] value);
-    if (value > 131071) begin
-      return 18'h1ffff;
+  // Add to the target accumulators and saturate
+  function automatic logic [17:0] accumulate(input logic signed [17:0] value,
+                                             input logic signed [GRADIENT_WIDTH-1:0] step);
+    logic signed [18:0] total;
+
+    total = value + step;
+    if (total[18] != total[17]) begin
+      return {total[18], {17{~total[18]}}};
     end
-    if (value < -131072) begin
-      return 18'h20000;
-    end
-    return value[17:0];
+    return total[17:0];
   endfunction
 
   logic [TAPS*36-1:0] next_accumulators;
@@ -215,16 +349,9 @@ module beq_lms #(
 
   assign target = select[UPDATE_STAGES-1];
 
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      logic signed [20:0] sum_re;
-      logic signed [20:0] sum_im;
-
-      sum_re = $signed(current[36*k +: 18]) + (gradient_re[k] >>> step_value);
-      sum_im = $signed(current[36*k+18 +: 18]) + (gradient_im[k] >>> step_value);
-      next_accumulators[36*k +: 18] = saturate_accumulator(sum_re);
-      next_accumulators[36*k+18 +: 18] = saturate_accumulator(sum_im);
-    end
+  for (genvar k = 0; k < TAPS; k++) begin : update_tap
+    assign next_accumulators[36*k +: 18] = accumulate(current[36*k +: 18], gradient_re[k]);
+    assign next_accumulators[36*k+18 +: 18] = accumulate(current[36*k+18 +: 18], gradient_im[k]);
   end
 
   // Clock each sub-filter's accumulators only on its update or the swap

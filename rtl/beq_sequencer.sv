@@ -54,16 +54,24 @@ module beq_sequencer
   localparam int SWAP_PHASE = 24;
   localparam int END_MARGIN = 13;
 
+  // Start the delayed count behind zero, with carries that match it
+  localparam logic [31:0] DELAYED_COUNT_RESET = -32'(INPUT_TO_DELAYED);
+  localparam logic [3:1]  DELAYED_CARRY_RESET = {DELAYED_COUNT_RESET[23:0] == 24'hFFFFFF,
+                                                 DELAYED_COUNT_RESET[15:0] == 16'hFFFF,
+                                                 DELAYED_COUNT_RESET[7:0] == 8'hFF};
+
   // Check incoming descriptors
   logic        pending_full;
   logic        pending_empty;
-  logic [31:0] accept_start;
+  logic [31:0] accept_key;
   logic [15:0] accept_length;
   logic [15:0] accept_tag;
   logic [3:0]  accept_step;
   logic [15:0] accept_lambda;
 
-  beq_seq_check check (
+  beq_seq_check #(
+    .KEY_OFFSET (-2)
+  ) check (
     .clk               (clk),
     .rst               (rst),
     .count             (count),
@@ -76,7 +84,7 @@ module beq_sequencer
     .lambda            (lambda),
     .queue_full        (pending_full),
     .accept            (accepted),
-    .accept_start      (accept_start),
+    .accept_key        (accept_key),
     .accept_length     (accept_length),
     .accept_tag        (accept_tag),
     .accept_step       (accept_step),
@@ -104,7 +112,7 @@ module beq_sequencer
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (accepted),
-    .push_data ({accept_start - 32'd2, accept_length, accept_tag, accept_step, accept_lambda}),
+    .push_data ({accept_key, accept_length, accept_tag, accept_step, accept_lambda}),
     .pop       (input_load),
     .head      (pending_head),
     .empty     (pending_empty),
@@ -179,7 +187,7 @@ module beq_sequencer
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (input_load),
-    .push_data ({pending_key + 32'(INPUT_TO_DELAYED), pending_length, pending_tag, pending_step}),
+    .push_data ({pending_key, pending_length, pending_tag, pending_step}),
     .pop       (delayed_load),
     .head      (flight_head),
     .empty     (flight_empty),
@@ -188,36 +196,59 @@ module beq_sequencer
 
   assign {flight_key, flight_length, flight_tag, flight_step} = flight_head;
 
+  // Count behind the input side by the delayed-side offset
+  // This copy of the valid-cycle count runs INPUT_TO_DELAYED steps behind, so a context keeps the key of
+  // its input side and no add sits between the two queues. It steps in bytes like the input counter.
+  logic [31:0] delayed_count_q;
+  logic [3:1]  delayed_carry_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delayed_count_q <= DELAYED_COUNT_RESET;
+      delayed_carry_q <= DELAYED_CARRY_RESET;
+    end else if (valid) begin
+      delayed_count_q[7:0] <= delayed_count_q[7:0] + 8'd1;
+      delayed_count_q[15:8] <= delayed_count_q[15:8] + 8'(delayed_carry_q[1]);
+      delayed_count_q[23:16] <= delayed_count_q[23:16] + 8'(delayed_carry_q[2]);
+      delayed_count_q[31:24] <= delayed_count_q[31:24] + 8'(delayed_carry_q[3]);
+      delayed_carry_q[1] <= (delayed_count_q[7:0] == 8'hFE);
+      delayed_carry_q[2] <= (delayed_count_q[15:0] == 16'hFFFE);
+      delayed_carry_q[3] <= (delayed_count_q[23:0] == 24'hFFFFFE);
+    end
+  end
+
   logic delayed_match_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       delayed_match_q <= 1'b0;
     end else if (valid) begin
-      delayed_match_q <= ~flight_empty & ~delayed_match_q & (count == flight_key);
+      delayed_match_q <= ~flight_empty & ~delayed_match_q & (delayed_count_q == flight_key);
     end
   end
 
   assign delayed_load = valid & delayed_match_q;
 
   // Run the delayed side of the burst
+  // The phase counts only up to the first payload symbol. The payload count then runs against the length,
+  // and a short tail count places the write-back and the end, so no phase is formed by an add.
   logic        delayed_active_q;
-  logic [16:0] delayed_phase_q;
-  logic [16:0] payload_end_q;
-  logic [16:0] writeback_phase_q;
-  logic [16:0] delayed_end_q;
+  logic [5:0]  delayed_phase_q;
+  logic [15:0] length_q;
+  logic [15:0] payload_count_q;
+  logic        payload_carry_q;
+  logic [3:0]  tail_q;
   logic [7:0]  onu_q;
   logic [5:0]  writeback_slot_q;
   logic        writeback_wanted_q;
   logic [3:0]  step_q;
   logic        swap_q;
   logic        payload_q;
+  logic        payload_last;
 
   always_ff @(posedge clk) begin
     if (delayed_load) begin
-      payload_end_q <= 17'(flight_length) + 17'(PAYLOAD_START - 1);
-      writeback_phase_q <= 17'(flight_length) + 17'(PAYLOAD_START - 1 + WB);
-      delayed_end_q <= 17'(flight_length) + 17'(PAYLOAD_START - 1 + END_MARGIN);
+      length_q <= flight_length;
       onu_q <= flight_tag[15:8];
       writeback_slot_q <= flight_tag[7:2];
       writeback_wanted_q <= flight_tag[0];
@@ -225,27 +256,51 @@ module beq_sequencer
     end
   end
 
+  assign payload_last = payload_q & (payload_count_q == length_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       delayed_active_q <= 1'b0;
       delayed_phase_q <= '0;
+      tail_q <= '0;
       swap_q <= 1'b0;
       payload_q <= 1'b0;
     end else if (delayed_load) begin
       delayed_active_q <= 1'b1;
-      delayed_phase_q <= 17'(LOAD_PHASE);
+      delayed_phase_q <= 6'(LOAD_PHASE);
+      tail_q <= '0;
       swap_q <= 1'b0;
       payload_q <= 1'b0;
     end else if (valid & delayed_active_q) begin
-      delayed_phase_q <= delayed_phase_q + 17'd1;
-      swap_q <= (delayed_phase_q == 17'(SWAP_PHASE - 1));
-      if (delayed_phase_q == 17'(PAYLOAD_START - 1)) begin
+      if (delayed_phase_q != 6'(PAYLOAD_START)) begin
+        delayed_phase_q <= delayed_phase_q + 6'd1;
+      end
+      swap_q <= (delayed_phase_q == 6'(SWAP_PHASE - 1));
+      if (delayed_phase_q == 6'(PAYLOAD_START - 1)) begin
         payload_q <= 1'b1;
-      end else if (delayed_phase_q == payload_end_q) begin
+      end else if (payload_last) begin
         payload_q <= 1'b0;
       end
-      if (delayed_phase_q == delayed_end_q) begin
+      if (payload_last || tail_q != 4'd0) begin
+        tail_q <= tail_q + 4'd1;
+      end
+      if (tail_q == 4'(END_MARGIN)) begin
         delayed_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // Count payload symbols from 1 in two bytes
+  // The high byte adds a carry registered at the step before, as in the valid-cycle counter.
+  always_ff @(posedge clk) begin
+    if (valid & delayed_active_q) begin
+      if (delayed_phase_q == 6'(PAYLOAD_START - 1)) begin
+        payload_count_q <= 16'd1;
+        payload_carry_q <= 1'b0;
+      end else if (payload_q) begin
+        payload_count_q[7:0] <= payload_count_q[7:0] + 8'd1;
+        payload_count_q[15:8] <= payload_count_q[15:8] + 8'(payload_carry_q);
+        payload_carry_q <= (payload_count_q[7:0] == 8'hFE);
       end
     end
   end
@@ -255,7 +310,7 @@ module beq_sequencer
   assign payload = payload_q;
   assign burst_step = step_q;
   assign burst_onu = onu_q;
-  assign writeback_request = valid & delayed_active_q & writeback_wanted_q & (delayed_phase_q == writeback_phase_q);
+  assign writeback_request = valid & delayed_active_q & writeback_wanted_q & (tail_q == 4'(WB));
   assign writeback_slot = writeback_slot_q;
 
   // Load the shadow with the seed, then with the refined taps

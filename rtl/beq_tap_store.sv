@@ -58,6 +58,7 @@ module beq_tap_store
   logic                         warm_first_q;
   logic [5:0]                   warm_slot_q;
   logic                         cold_q;
+  logic                         writeback_first;
   logic                         grant_writeback;
   logic                         grant_warm;
   logic                         grant_slot_write;
@@ -109,13 +110,15 @@ module beq_tap_store
   end
 
   // Serve bursts in valid-cycle order, write-back first on a tie
+  assign writeback_first = writeback_pending_q & ~(warm_pending_q & warm_first_q);
+
   always_comb begin
     grant_writeback = 1'b0;
     grant_warm = 1'b0;
     grant_slot_write = 1'b0;
     grant_slot_read = 1'b0;
     if (state_q == IDLE) begin
-      if (writeback_pending_q & ~(warm_pending_q & warm_first_q)) begin
+      if (writeback_first) begin
         grant_writeback = 1'b1;
       end else if (warm_pending_q) begin
         grant_warm = 1'b1;
@@ -199,15 +202,18 @@ module beq_tap_store
     .gated_clk   (check_clk)
   );
 
+  // Select the source from local state only
+  // Outside CHECK and READ_CAPTURE the gate opens only for a write-back or a slot write grant, so the wide
+  // select needs only the pending write-back and leaves the parser's request to the gate enable.
   always_ff @(posedge check_clk) begin
-    if (grant_writeback) begin
-      check_q <= {15'h0, 1'b1, accumulators};
-    end else if (grant_slot_write) begin
-      check_q <= {window[SLOT_CHECKED_BITS-1:SLOT_VALID_BIT+1] & {15{slot_write_raw}}, window[SLOT_VALID_BIT:0]};
+    if (state_q == CHECK) begin
+      check_q <= {check_q[SLOT_CHECKED_BITS-CHUNK_BITS-1:0], check_q[SLOT_CHECKED_BITS-1 -: CHUNK_BITS]};
     end else if (state_q == READ_CAPTURE) begin
       check_q <= memory_data[SLOT_CHECKED_BITS-1:0];
+    end else if (writeback_first) begin
+      check_q <= {15'h0, 1'b1, accumulators};
     end else begin
-      check_q <= {check_q[SLOT_CHECKED_BITS-CHUNK_BITS-1:0], check_q[SLOT_CHECKED_BITS-1 -: CHUNK_BITS]};
+      check_q <= {window[SLOT_CHECKED_BITS-1:SLOT_VALID_BIT+1] & {15{slot_write_raw}}, window[SLOT_VALID_BIT:0]};
     end
   end
 
@@ -265,7 +271,21 @@ module beq_tap_store
 
   assign warm_valid = cold_q | (state_q == DONE && purpose_q == USE_WARM);
   assign warm_use = ~cold_q & check_right & check_q[SLOT_VALID_BIT];
-  assign warm_fail = (state_q == DONE) && (purpose_q == USE_WARM) && !check_right;
+
+  // Register the failure for its counter
+  // The count then moves one clock after the notice. A register read meets the warm load in no fixed
+  // order, so no response depends on that clock, and the code compare stays out of the counter's cycle.
+  logic warm_fail_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      warm_fail_q <= 1'b0;
+    end else begin
+      warm_fail_q <= (state_q == DONE) && (purpose_q == USE_WARM) && !check_right;
+    end
+  end
+
+  assign warm_fail = warm_fail_q;
   assign warm_acc = check_q[WORKING_SET_BITS-1:0];
 
   assign config_done = (state_q == DONE) && (purpose_q == USE_SLOT_READ || purpose_q == USE_SLOT_WRITE);
