@@ -1,28 +1,32 @@
 # Project checks
 
 FLOW_BUILD ?= build/flow/run
-SYNTH_NETLIST ?= build/flow/orfs/results/asap7/trenchet_beq/base/1_2_yosys.v
+SYNTH_NETLIST ?= build/flow/synth.v
 PLACED_DB ?= $(FLOW_BUILD)/placed.odb
 CTS_DB ?= $(FLOW_BUILD)/cts.odb
 
-# Four-state reset run on the RTL, or on NETLIST when it is given
+CHECKS_BUILD ?= build/checks
+
+# Four-state reset run on the RTL, or on NETLIST when it is given; RTL names a patched copy of rtl/
 .PHONY: check-reset-x
 check-reset-x:
-	python3 checks/reset_x.py $(if $(NETLIST),--netlist $(NETLIST))
+	python3 -u checks/reset_x.py --build $(CHECKS_BUILD)/reset_x $(if $(NETLIST),--netlist $(NETLIST)) $(if $(RTL),--rtl $(RTL))
 
-# Flush every chain of the scan-stitched design
+# Flush every chain of the scan-stitched design in Verilator, on up to CHECK_THREADS threads
 SCAN_DESIGN ?= $(PLACED_DB)
+CHECK_THREADS ?= 4
+export CHECK_THREADS
 
 .PHONY: check-scan-shift
 check-scan-shift:
-	python3 checks/scan_shift.py $(SCAN_DESIGN)
+	python3 -u checks/scan_shift.py --build $(CHECKS_BUILD)/scan_shift $(SCAN_DESIGN)
 
 # SLVT share of the placed design, else of the synthesized netlist
 VT_DESIGN ?= $(firstword $(wildcard $(PLACED_DB)) $(SYNTH_NETLIST))
 
 .PHONY: check-vt-mix
 check-vt-mix:
-	python3 checks/vt_mix.py $(VT_DESIGN)
+	python3 -u checks/vt_mix.py $(VT_DESIGN)
 
 # Idle against full-load standard-cell power from the workload's two windows
 POWER_DB ?= $(PLACED_DB)

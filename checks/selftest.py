@@ -20,35 +20,44 @@ PORTS = """module trenchet_beq (
 """
 
 
-def reset_design():
-    # The symbol valid flop has no reset, so it stays X
-    return PORTS + """  reg valid_q;
-  always @(posedge core_clk) valid_q <= valid_q;
+def reset_design(symbol_reset):
+    # Answer each one-word request with two words; the bad design gives the symbol valid flop no reset
+    hold = "core_rst_n ? valid_q : 1'b0" if symbol_reset else "valid_q"
+    return PORTS + f"""  reg valid_q;
+  reg [1:0] pending;
+  always @(posedge core_clk) valid_q <= {hold};
+  always @(posedge fab_clk)
+    if (!fab_rst_n) pending <= 2'd0;
+    else if (ctl_out_valid && ctl_out_ready) pending <= pending - 2'd1;
+    else if (ctl_in_valid && ctl_in_ready && ctl_in_last && ctl_in_data[31:28] == 4'h3) pending <= 2'd2;
   assign sym_valid = valid_q;
   assign sym_data = 40'h0;
   assign sym_onu = 8'h0;
-  assign ctl_in_ready = fab_rst_n;
-  assign ctl_out_valid = 1'b0;
-  assign ctl_out_last = 1'b0;
+  assign ctl_in_ready = fab_rst_n & core_rst_n & (pending == 2'd0);
+  assign ctl_out_valid = pending != 2'd0;
+  assign ctl_out_last = pending == 2'd1;
   assign ctl_out_data = 32'h0;
   assign scan_out = 17'h0;
 endmodule
 """
 
 
-def scan_design(broken):
-    # Three QN-only scan flops a chain; the broken one has a flop whose scan enable is tied off
+def scan_design(fault=None):
+    # Three QN-only scan flops a chain, with one fault: a scan enable tied off, a chain cut, or two
+    # chains crossed over to each other's output port
     lines = [PORTS]
     for chain in range(17):
         clock = "fab_clk" if chain == 16 else "core_clk"
         previous = f"scan_in[{chain}]"
         for stage in range(3):
-            enable = "1'b0" if broken and chain == 5 and stage == 1 else "scan_en"
+            enable = "1'b0" if fault == "enable_off" and chain == 5 and stage == 1 else "scan_en"
+            scan_input = "1'b0" if fault == "cut" and chain == 5 and stage == 2 else previous
             lines.append(f"  wire q_{chain}_{stage};")
             lines.append(f"  SDFHx1_ASAP7_75t_R flop_{chain}_{stage} (.CLK({clock}), .D(1'b0), .SE({enable}), "
-                         f".SI({previous}), .QN(q_{chain}_{stage}));")
+                         f".SI({scan_input}), .QN(q_{chain}_{stage}));")
             previous = f"q_{chain}_{stage}"
-        lines.append(f"  BUFx2_ASAP7_75t_R out_{chain} (.A({previous}), .Y(scan_out[{chain}]));")
+        port = {3: 4, 4: 3}.get(chain, chain) if fault == "crossed" else chain
+        lines.append(f"  BUFx2_ASAP7_75t_R out_{chain} (.A({previous}), .Y(scan_out[{port}]));")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -226,9 +235,11 @@ def floorplan_cases(build, database):
 
 def check_cases(build, power_db):
     # Write the inputs
-    (build / "reset_bad.v").write_text(reset_design())
-    (build / "scan_good.v").write_text(scan_design(broken=False))
-    (build / "scan_bad.v").write_text(scan_design(broken=True))
+    (build / "reset_good.v").write_text(reset_design(symbol_reset=True))
+    (build / "reset_bad.v").write_text(reset_design(symbol_reset=False))
+    for fault in (None, "enable_off", "cut", "crossed"):
+        (build / f"scan_{fault or 'good'}.v").write_text(scan_design(fault))
+    (build / "unreadable.odb").write_text("not a database\n")
     (build / "vt_good.v").write_text(vt_design(slvt_cells=2))
     (build / "vt_bad.v").write_text(vt_design(slvt_cells=3))
     (build / "clock.sdc").write_text(CLOCK_SDC)
@@ -241,15 +252,25 @@ def check_cases(build, power_db):
     python = sys.executable
     clock_tree = ["openroad", "-no_init", "-no_splash", "-exit", ROOT / "checks" / "clock_tree.tcl"]
     cases = [
+        ("reset-x, symbol valid with reset", "PASS",
+         [python, ROOT / "checks" / "reset_x.py", "--netlist", build / "reset_good.v", "--build", build / "reset_good"],
+         None),
         ("reset-x, symbol valid without reset", "FAIL",
          [python, ROOT / "checks" / "reset_x.py", "--netlist", build / "reset_bad.v", "--build", build / "reset_x"], None),
         ("scan-shift, 17 good chains", "PASS",
          [python, ROOT / "checks" / "scan_shift.py", build / "scan_good.v", "--build", build / "scan_good"], None),
         ("scan-shift, a flop with its scan enable tied off", "FAIL",
-         [python, ROOT / "checks" / "scan_shift.py", build / "scan_bad.v", "--build", build / "scan_bad"], None),
+         [python, ROOT / "checks" / "scan_shift.py", build / "scan_enable_off.v", "--build", build / "scan_bad"], None),
+        ("scan-shift, chain 5 cut before its last flop", "FAIL",
+         [python, ROOT / "checks" / "scan_shift.py", build / "scan_cut.v", "--build", build / "scan_cut"], None),
+        ("scan-shift, chains 3 and 4 on each other's output port", "FAIL",
+         [python, ROOT / "checks" / "scan_shift.py", build / "scan_crossed.v", "--build", build / "scan_crossed"], None),
+        ("scan-shift, missing database", "FAIL",
+         [python, ROOT / "checks" / "scan_shift.py", build / "missing.odb", "--build", build / "scan_missing"], None),
         ("vt-mix, 20% SLVT", "PASS", [python, ROOT / "checks" / "vt_mix.py", build / "vt_good.v"], None),
         ("vt-mix, 30% SLVT", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "vt_bad.v"], None),
         ("vt-mix, missing database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "missing.odb"], None),
+        ("vt-mix, unreadable database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "unreadable.odb"], None),
         ("clock-tree, balanced", "PASS", clock_tree,
          {"CHECK_DB": str(clock_good), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
         ("clock-tree, four buffers of skew", "FAIL", clock_tree,

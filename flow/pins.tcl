@@ -21,17 +21,31 @@ proc bits {name width} {
   return $names
 }
 
-# Lowest edge of the macros on one side, which the side pins must stay under
-proc macro_floor {block x_low x_high} {
-  set floor 1e9
+# Bottom edge of the outermost macro column on one side, which the side pins must stay under
+proc outer_macro_floor {block side} {
+  set outer NULL
   foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box xMax] > $x_low && [$box xMin] < $x_high} {
-      set floor [expr {min($floor, [$box yMin])}]
+    if {$outer eq "NULL"} {
+      set outer $inst
+    } elseif {$side eq "west" && [$box xMin] < [[$outer getBBox] xMin]} {
+      set outer $inst
+    } elseif {$side eq "east" && [$box xMax] > [[$outer getBBox] xMax]} {
+      set outer $inst
     }
   }
-  if {$floor == 1e9} {
-    error "no macro lies over the side between $x_low and $x_high"
+  if {$outer eq "NULL"} {
+    error "no macro is placed"
+  }
+  set floor [[$outer getBBox] yMin]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] == [[$outer getBBox] xMin]} {
+      set floor [expr {min($floor, [$box yMin])}]
+    }
   }
   return [expr {double($floor) / [$block getDbUnitsPerMicron]}]
 }
@@ -49,13 +63,12 @@ proc place_side {names x low high} {
 
 # Place samples in on the west edge, under the delay line
 set samples [list smp_valid {*}[bits smp_data 64]]
-place_side $samples 0.15 [expr {$core_bottom + 2}] [expr {[macro_floor $block 0 [expr {int(30 * $micron)}]] - 4}]
+place_side $samples 0.15 [expr {$core_bottom + 2}] [expr {[outer_macro_floor $block west] - 4}]
 puts "Placed [llength $samples] pins on the west edge"
 
 # Place symbols out on the east edge, under the tap store
 set symbols [list sym_valid {*}[bits sym_data 40] {*}[bits sym_onu 8]]
-place_side $symbols [expr {$die_right - 0.15}] [expr {$core_bottom + 2}] \
-  [expr {[macro_floor $block [expr {int(($die_right - 60) * $micron)}] [$die xMax]] - 4}]
+place_side $symbols [expr {$die_right - 0.15}] [expr {$core_bottom + 2}] [expr {[outer_macro_floor $block east] - 4}]
 puts "Placed [llength $symbols] pins on the east edge"
 
 # Place each compute chain's scan pair at the middle of its sixteenth of the core

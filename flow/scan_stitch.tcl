@@ -83,6 +83,38 @@ proc output_net {block iterm} {
   return $net
 }
 
+# Remove a net that nothing reads any more, with the tie cells and buffers that drove only it
+# The RTL ties each scan_out low through a port buffer, and that buffer would otherwise stay as a
+# second driver of a net with the port's name.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      error "scan_out driver [$inst getName] ($master) is neither a tie cell nor a buffer"
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_drivers $input
+  }
+}
+
 # Stitch one chain between its ports, removing the tie cell that held the output low
 proc stitch {block order number} {
   set scan_in [$block findBTerm "scan_in\[$number\]"]
@@ -101,14 +133,7 @@ proc stitch {block order number} {
   set old [$scan_out getNet]
   $scan_out disconnect
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_drivers $old
   }
   $scan_out connect $net
 }

@@ -426,8 +426,8 @@ module beq_rls #(
     return table_bits;
   endfunction
 
-  localparam logic [SYMBOL_CYCLES-1:0][SCHEDULE_BITS-1:0] SYMBOL_TABLE = symbol_table();
-  localparam logic [FINAL_LAST:0][SCHEDULE_BITS-1:0] FINAL_TABLE = final_table();
+  localparam logic [SYMBOL_CYCLES*SCHEDULE_BITS-1:0] SYMBOL_TABLE = symbol_table();
+  localparam logic [(FINAL_LAST+1)*SCHEDULE_BITS-1:0] FINAL_TABLE = final_table();
 
   // Scaler operation decoded at one step of a symbol
   function automatic scale_op_t scale_entry(input logic [6:0] step_index);
@@ -468,9 +468,9 @@ module beq_rls #(
   always_comb begin
     decoded = '0;
     if (state == SYMBOL) begin
-      decoded = op_t'({SYMBOL_TABLE[step], EXTRA_BITS'(0)});
+      decoded = op_t'({SYMBOL_TABLE[SCHEDULE_BITS*step +: SCHEDULE_BITS], EXTRA_BITS'(0)});
     end else if (state == FINAL) begin
-      decoded = op_t'({FINAL_TABLE[step], EXTRA_BITS'(0)});
+      decoded = op_t'({FINAL_TABLE[SCHEDULE_BITS*step +: SCHEDULE_BITS], EXTRA_BITS'(0)});
     end
     decoded.sample = (decoded.kind == KIND_PI) ? decoded.column_pair : decoded.pair;
     decoded.desired_re = decoded.output_pol ? TRAIN_Y_RE[symbol] : TRAIN_X_RE[symbol];
