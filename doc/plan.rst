@@ -1009,14 +1009,20 @@ The project's own scripts (``checks/``) cover what the testbench and the sign-of
 
    * - Check
      - Content
+   * - check-floorplan
+     - Utilization, outline, macro row, keep-outs, pin sides, scan chains and layers of the placed
+       design
    * - check-reset-x
-     - Four-state Icarus simulation in which no control output is unknown after both resets at their
-       minimum length
+     - Four-state Icarus simulation in which no control output is unknown after each reset alone and
+       both together, at their minimum length
    * - check-scan-shift
      - Shift simulation of the stitched netlist through all 17 chains
    * - check-vt-mix
      - Share of SLVT cells, at most 25%
    * - check-idle-power
-     - Standard-cell power in the idle window, at most 15% of the full-load window
+     - Standard-cell power in the idle window, at most 15% of the full-load window (needs the routed
+       design, not run yet)
    * - check-clock-tree
-     - Insertion delay and skew of each clock after the clock tree is built
+     - Insertion delay and skew of each clock after the clock tree is built (not run yet)
+
+``make check-selftest`` drives every check with bad inputs and expects each to fail.

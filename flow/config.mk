@@ -19,7 +19,14 @@ export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/as
 
 # Slow corner and the compute clock
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# Map against a delay target with the project's own mapper script. The stock speed script has no
+# target and relaxes every path to the length of the slowest one. The target sits below the 888 ps
+# period because the mapper's model leaves out wires, setup time, derates and uncertainty, which
+# cost about a third of the period after placement.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export PROJECT_ABC_SCRIPT = $(PROJECT_ROOT)/flow/abc_delay.script
+export ABC_CLOCK_PERIOD_IN_PS = 600
 
 # Low Vt first, so flops and clock buffers are LVT and SLVT is left to the mapper for critical gates.
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -16,7 +16,7 @@ STAGE := flow/stage
 # The settings fix the clock for the mapper, so the constraints are not among its inputs.
 synth: $(FLOW_BUILD_ROOT)/synth.v
 $(FLOW_BUILD_ROOT)/synth.v: FORCE
-	flow/synth $(RTL_SOURCES) flow/config.mk flow/synth
+	flow/synth $(RTL_SOURCES) flow/config.mk flow/synth flow/synth.tcl flow/abc_delay.script
 
 # Floorplan, macros, pins, grid and taps
 floorplan: $(FLOW_BUILD)/floorplan.odb
