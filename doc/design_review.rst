@@ -97,8 +97,8 @@ First review
      - Serious
      - ``TAPS`` stays at 3 when the first count is above 50,000, the planned size is corrected, and
        the area is derived from the flop count.
-     - First synthesis (110,084 cells and 10,849 flops in the flow) and placed runs r01 and r02
-       (117,255 cells), recorded in ``runs/``
+     - Cell counts of every placed run in ``runs/``, last run r05 (88,522 synthesized, 94,880
+       placed)
    * - 12
      - The kit's Verilog for two of the macros ORs each write into the old word and the other two
        are empty stubs, so the first delayed payload symbol mismatched.
@@ -111,7 +111,8 @@ First review
      - Minor
      - Macro arcs are derated by 1.5 late at the slow corner and 0.7 early at the fast corner, and
        figures that rest on them are marked as estimates.
-     - Slow-corner timing of the SRAM read paths in the first placed run
+     - Slow-corner timing of the SRAM paths in run r05 (every path met, the
+       training-memory address by 42 ps)
 
 
 Second review

@@ -197,10 +197,10 @@ is corrected to the placed count (see Sizes and margins). Nothing is padded or c
 
 The first synthesis of the whole block (ASAP7 RVT at the slow corner, macros and clock gates as black
 boxes) gave 85,058 cells and 10,610 flops flat, before clock-tree, hold and fan-out buffers. The flow's
-own synthesis, with Booth multipliers and the three threshold voltages, gives 110,084 cells and
-10,849 flops, and the placed design of run r02 holds 117,255 cells. That is more than twice the
-plan's 50,000, so ``TAPS`` stays at 3 and the planned size is corrected to about 117,000 placed
-cells. The table gives the count by unit from a synthesis that keeps the hierarchy (88,670 cells in
+own synthesis, with Booth multipliers, the three threshold voltages and a 600 ps mapping target,
+gives 88,522 cells and 13,237 flops for the pipelined RTL, and the placed design of run r05 holds
+94,880 cells. That is well above the plan's 50,000, so ``TAPS`` stays at 3 and the planned size is
+corrected to about 95,000 placed cells. The table gives the count by unit from a synthesis that keeps the hierarchy (88,670 cells in
 all).
 
 .. list-table::
@@ -899,18 +899,18 @@ Sizes and margins
      - About 7,000 scan flops at 0.3645 um2 plus the logic (planning estimate)
      - about 8,500 um2
    * - Scan flop area
-     - 10,849 flops of the flow's synthesis, 791 um2 more as scan twins
-     - 13,407 um2 synthesized in all
+     - 13,237 flops of the flow's synthesis, 965 um2 more as scan twins
+     - 12,169 um2 synthesized in all
    * - Placed standard-cell area
      - Synthesized area with every flop counted as its scan twin, plus 6% for taps, tie cells and
        repair buffers
-     - 15,049 um2
+     - 13,922 um2
    * - Core area
      - (placed standard-cell area + 7,891) / 0.54, planned (8,500 + 7,891) / 0.54
-     - 42,561 um2 (planned about 30,400)
+     - 40,611 um2 (planned about 30,400)
    * - Core outline
      - Width 1.6 times height, height rounded to two rows
-     - 261.0 x 163.1 um (planned about 220 x 138)
+     - 254.9 x 159.3 um (planned about 220 x 138)
    * - Macro row
      - 139.46 um of macros and six channels of 10 to 12 um
      - 199.5 to 211.5 um
@@ -946,7 +946,7 @@ Sizes and margins
 
 The planned standard-cell area assumed about 54,000 cells. The core outline above follows from the
 flow's synthesis and is computed by the floorplan stage, so it moves with the netlist until the
-outline is fixed at the first full pass. Run r02 placed 14,625 um2 of standard cells, within 3% of the
+outline is fixed at the first full pass. Run r05 placed 13,432 um2 of standard cells, 3.5% below the
 estimate.
 
 

@@ -3,3 +3,5 @@ r01,bb09c24 without Booth and setup repair,detailed placement,-1253.8,-1337435.5
 r02,69e8ef4 without the reset-to-output bound,detailed placement,-691.9,-1101338.2,-6.6,not routed,not routed,117255,14625,52.9,13.9,Booth multipliers and setup repair; ideal clocks at SS
 r03,9962254 with the pin and stitch fixes of 4961335,detailed placement,-105.0,-52088.4,-7.4,not routed,not routed,126032,16027,52.7,18.6,RLS pipelined; ideal clocks at SS
 r03b,9962254 with the mapper script of the next commit,detailed placement,-20.6,-377.6,-10.0,not routed,not routed,107362,14643,52.6,22.7,r03 RTL with the delay-targeted mapper script at 600 ps; ideal clocks at SS
+r04,4fc5d18,stopped in setup repair,-96.2 at repair iteration 310,,,not routed,not routed,,,,,all RTL changes with the stock speed script; stopped for r05
+r05,48600d3,detailed placement,-8.0,-18.6,-8.6,not routed,not routed,94880,13432,52.5,15.4,all RTL changes with the 600 ps mapper target; ideal clocks at SS
