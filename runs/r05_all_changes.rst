@@ -31,6 +31,8 @@ Results
    worst slack max 68.6
    check-vt-mix: PASS SLVT 15.37% of standard cells, limit 25%
    check-floorplan: PASS 22 checks of build/flow/run/placed.odb
+   check-scan-shift: flops shifted 13237 of 13237, longest chain 807, run time 120 s
+   check-scan-shift: PASS 17 chains, 13237 flops flushed
 
 Synthesis gave 88,522 cells. Setup repair ended at +0.05 ps, and legalization then cost 8 ps on
 eight endpoints: five in the RLS (-8.0 ps), two in the Stokes estimator and one in the filter. The
