@@ -10,7 +10,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 VIEWS := flow/corner.tcl flow/wires.tcl flow/constraints.tcl
 STAGE := flow/stage
 
-.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report
+.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts
 
 # Synthesis
 # The settings fix the clock for the mapper, so the constraints are not among its inputs.
@@ -60,3 +60,8 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/scan_stitch.odb FORCE
 report: $(FLOW_BUILD)/timing_func.rpt $(FLOW_BUILD)/timing_shift.rpt
 $(FLOW_BUILD)/timing_%.rpt: $(FLOW_BUILD)/placed.odb FORCE
 	FLOW_MODE=$* FLOW_SCRIPT=flow/report.tcl $(STAGE) report_$* $@ $(FLOW_BUILD)/place_detail.key flow/report.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Clock tree with repair against propagated clocks
+cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb FORCE
+	$(STAGE) cts $@ $(FLOW_BUILD)/place_detail.key flow/cts.tcl $(VIEWS) $(CONSTRAINTS)

@@ -5,3 +5,4 @@ r03,9962254 with the pin and stitch fixes of 4961335,detailed placement,-105.0,-
 r03b,9962254 with the mapper script of the next commit,detailed placement,-20.6,-377.6,-10.0,not routed,not routed,107362,14643,52.6,22.7,r03 RTL with the delay-targeted mapper script at 600 ps; ideal clocks at SS
 r04,4fc5d18,stopped in setup repair,-96.2 at repair iteration 310,,,not routed,not routed,,,,,all RTL changes with the stock speed script; stopped for r05
 r05,48600d3,detailed placement,-8.0,-18.6,-8.6,not routed,not routed,94880,13432,52.5,15.4,all RTL changes with the 600 ps mapper target; ideal clocks at SS
+r06,5c6f38a with flow/cts.tcl of the next commit,clock tree (4 threads),-8.7,-14.2,+10.0,not routed,not routed,,,,,first clock tree on r05 with setup and hold repair against propagated clocks; 2358 hold buffers
