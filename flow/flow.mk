@@ -10,7 +10,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 VIEWS := flow/corner.tcl flow/wires.tcl flow/constraints.tcl
 STAGE := flow/stage
 
-.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts
+.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts route_global
 
 # Synthesis
 # The settings fix the clock for the mapper, so the constraints are not among its inputs.
@@ -65,3 +65,8 @@ $(FLOW_BUILD)/timing_%.rpt: $(FLOW_BUILD)/placed.odb FORCE
 cts: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb FORCE
 	$(STAGE) cts $@ $(FLOW_BUILD)/place_detail.key flow/cts.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Global routing of the tree's database
+route_global: $(FLOW_BUILD)/route_global.odb
+$(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/cts.odb FORCE
+	$(STAGE) route_global $@ $(FLOW_BUILD)/cts.key flow/route_global.tcl $(VIEWS) $(CONSTRAINTS)

@@ -6,3 +6,4 @@ r03b,9962254 with the mapper script of the next commit,detailed placement,-20.6,
 r04,4fc5d18,stopped in setup repair,-96.2 at repair iteration 310,,,not routed,not routed,,,,,all RTL changes with the stock speed script; stopped for r05
 r05,48600d3,detailed placement,-8.0,-18.6,-8.6,not routed,not routed,94880,13432,52.5,15.4,all RTL changes with the 600 ps mapper target; ideal clocks at SS
 r06,5c6f38a with flow/cts.tcl of the next commit,clock tree (4 threads),-8.7,-14.2,+10.0,not routed,not routed,,,,,first clock tree on r05 with setup and hold repair against propagated clocks; 2358 hold buffers
+r07,4812761 with flow/route_global.tcl of the next commit,global route (4 threads),-204.5,-9847.8,+0.4,0,not routed,,,,,global route of r06 on M2-M7; 20.7% usage
