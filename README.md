@@ -49,7 +49,8 @@ Open:
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run, with hold, power, IR drop,
   DRC and LVS. A first clock tree (run r06, outside CI) reached -8.7 ps setup and +10 ps hold after
   repair, with about 510 ps of insertion and the unit clock gates 400 ps ahead of their registers,
-  so the full pass needs a written clock plan. Every sign-off check that cannot pass yet stands in `signoff/pending`, and
+  so the full pass needs a written clock plan. A first global route of that database (run r07)
+  found no overflow at 20.7% usage, -204.5 ps setup, and `scan_en` unbuffered to its 13,281 pins. Every sign-off check that cannot pass yet stands in `signoff/pending`, and
   `check-idle-power`, `check-clock-tree` and the scan shift on the final netlist wait for the routed
   design.
 - The RLS keeps the inverse correlation as two 3x3 blocks, so its taps stay further from the full
@@ -69,7 +70,7 @@ which judges the design and is required.
 | `make -j2 ci` | The test command: bench and mutants beside the flow to placement, then `signoff run --early` and the floorplan check with its bad inputs |
 | `make bench`, `make mutants` | Sign-off items on the RTL |
 | `make cases`, `make model-test` | Regenerates `tests/cases/` from the model, and runs the model's own tests |
-| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `taps`, `scan_swap`, `place_global`, `scan_stitch`, `place`, `report`, `cts` | One flow stage and the stages before it |
+| `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `taps`, `scan_swap`, `place_global`, `scan_stitch`, `place`, `report`, `cts`, `route_global` | One flow stage and the stages before it |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-scan-shift`, `check-reset-x`, `check-vt-mix`, `check-selftest` | The project's own checks, and all of them against bad inputs |
 | `make signoff` | Every stage, then the whole sign-off run |
