@@ -26,7 +26,7 @@ commit 48600d3 (RTL, constraints and flow); each names the run or check that pro
 | Cell count | about 50,000 placed (plan before synthesis) | 88,522 synthesized, 94,880 placed | run r05 |
 | Utilization and outline | 54%, 1.6:1 | 52.5% after placement (53.7% planned), 254.9 x 159.3 um, 1.6:1 | run r05, `make check-floorplan` |
 | SLVT share | at most 25% of cells | 15.4% | run r05, `make check-vt-mix` |
-| Mutants caught | 85% of all, 70% of control | 26 of 30, 18 of 20 | `make mutants` |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 16 of 20 (80%) | `make mutants` on 2bd9f09 |
 | Coverage | 90% of lines and branches | 99.0% of lines, 97.6% of branches | `signoff run --only coverage` |
 | Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x` |
 | Static IR drop | 2% per rail | not measured yet | needs the routed design |
