@@ -83,7 +83,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_fab +seed=2",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_cdc"
+      "+test=reset_cdc",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

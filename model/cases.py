@@ -352,6 +352,54 @@ def descriptors():
     return case
 
 
+def counters():
+    case = Case("counters", 19)
+    events = 520
+    checkpoints = (255, 256, 511, 512)
+
+    # The burst starts late enough that every overlapping start still has a lead of 16 at the slow packet timing.
+    plan = BurstPlan(0xC1, 16000, beq.MIN_PAYLOAD)
+    total = plan.start + BURST + beq.OUT_LAT + 20
+    case.stream(total, [plan])
+    case.send(beq.descriptor(plan.onu, 50, False, False, plan.start, plan.length))
+
+    # Each kind fails its own check at any packet timing, and the horizon starts lie over 2^20 past the stream's end.
+    last_end = plan.start + BURST
+    kinds = [
+        (beq.REG_REJECT_OVERLAP, events + 3, lambda n: (last_end - 536 + n % 536, beq.MIN_PAYLOAD + n % 100)),
+        (beq.REG_REJECT_SHORT, events, lambda n: (plan.start, n * 131 % beq.MIN_PAYLOAD)),
+        (beq.REG_REJECT_LATE, events + 1, lambda n: (n % 16 if n % 2 else 0xFFFFFFFF - (n << 20), beq.MIN_PAYLOAD)),
+        (beq.REG_REJECT_HORIZON, events + 2, lambda n: (0x110000 + n * 0x30000, beq.MIN_PAYLOAD)),
+    ]
+
+    # reject each kind past two carries out of the low byte
+    for address, count, request in kinds:
+        for number in range(1, count + 1):
+            start, length = request(number)
+            case.send(beq.descriptor(0xE0 + address, 51, False, True, start, length))
+            if number in checkpoints:
+                case.send(beq.reg_read(address))
+        case.send(beq.reg_read(address))
+
+    # send malformed packets of all three kinds
+    opcodes = [0x0] + list(range(0x6, 0x10))
+    for number in range(1, events + 11):
+        if number % 3 == 0:
+            case.send([opcodes[number % len(opcodes)] << 28])
+        elif number % 3 == 1:
+            case.send([beq.reg_write(beq.REG_STEP, 0)[0]])
+        else:
+            case.ctl.append((0, beq.reg_read(beq.REG_ID)[0]))
+            case.send([0x44444444])
+        if number in checkpoints:
+            case.send(beq.reg_read(beq.REG_PACKET_ERRORS))
+
+    case.wait(total)
+    case.send(beq.reg_read(beq.REG_VALID_COUNT))
+    case.read_counters()
+    return case
+
+
 def after_reset():
     case = Case("after_reset", 18)
     first = 600
@@ -364,7 +412,7 @@ def after_reset():
     return case
 
 
-CASES = [workload, gaps, tracking, registers, window, warm_fail, descriptors, after_reset]
+CASES = [workload, gaps, tracking, registers, window, warm_fail, descriptors, counters, after_reset]
 
 
 # Run and write

@@ -1191,7 +1191,7 @@ module trenchet_beq_tb;
       "reset_fab": run_reset_fab();
       "reset_both": run_reset_both();
       "reset_cdc": run_reset_cdc();
-      "gaps", "tracking", "window", "warm_fail", "descriptors": run_case(test_name);
+      "gaps", "tracking", "window", "warm_fail", "descriptors", "counters": run_case(test_name);
       default: check_failed({"unknown test ", test_name});
     endcase
 
