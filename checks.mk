@@ -4,6 +4,8 @@ FLOW_BUILD ?= build/flow/run
 SYNTH_NETLIST ?= build/flow/synth.v
 PLACED_DB ?= $(FLOW_BUILD)/placed.odb
 CTS_DB ?= $(FLOW_BUILD)/cts.odb
+FINAL_DB ?= build/final/trenchet_beq.odb
+FINAL_NETLIST ?= build/final/trenchet_beq.v
 
 CHECKS_BUILD ?= build/checks
 
@@ -28,18 +30,28 @@ VT_DESIGN ?= $(firstword $(wildcard $(PLACED_DB)) $(SYNTH_NETLIST))
 check-vt-mix:
 	python3 -u checks/vt_mix.py $(VT_DESIGN)
 
-# Idle against full-load standard-cell power from the workload's two windows
-POWER_DB ?= $(PLACED_DB)
+# Idle against full-load standard-cell power from the workload's two windows, on the final database
+# once it exists, else on the placed one
+POWER_DB ?= $(firstword $(wildcard $(FINAL_DB)) $(PLACED_DB))
 
 .PHONY: check-idle-power
 check-idle-power:
-	python3 checks/idle_power.py $(POWER_DB)
+	python3 -u checks/idle_power.py $(POWER_DB) --build $(CHECKS_BUILD)/idle_power
 
-# Insertion delay and skew of each clock at the slow and the fast corner
+# Insertion delay and skew of each clock at the slow and the fast corner, on the final database once it
+# exists, else on the clock tree stage's; without CLOCK_SPEF the parasitics are placement estimates
+# Both corners run even when the first fails.
+CLOCK_DB ?= $(firstword $(wildcard $(FINAL_DB)) $(CTS_DB))
+CLOCK_SPEF ?=
+
 .PHONY: check-clock-tree
 check-clock-tree:
-	CHECK_DB=$(CTS_DB) CHECK_CORNER=SS CHECK_SPEF=$(CTS_SPEF) openroad -no_init -no_splash -exit checks/clock_tree.tcl
-	CHECK_DB=$(CTS_DB) CHECK_CORNER=FF CHECK_SPEF=$(CTS_SPEF) openroad -no_init -no_splash -exit checks/clock_tree.tcl
+	status=0; \
+	for corner in SS FF; do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCK_SPEF) \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Floorplan, pins, keep-outs, scan chains and layers of the placed design
 .PHONY: check-floorplan
@@ -51,10 +63,38 @@ check-floorplan:
 check-floorplan-selftest:
 	python3 checks/selftest.py --only floorplan --floorplan-db $(PLACED_DB)
 
-# Every check against a bad input; the idle power case needs a placed database of the design
+# Every check against a bad input; the real design's cases need its databases
+# SELFTEST_ONLY can name floorplan, clock-tree or idle-power.
+SELFTEST_ONLY ?=
+
 .PHONY: check-selftest
 check-selftest:
-	python3 checks/selftest.py $(if $(wildcard $(POWER_DB)),--power-db $(POWER_DB))
+	python3 -u checks/selftest.py $(if $(SELFTEST_ONLY),--only $(SELFTEST_ONLY)) \
+	  $(if $(wildcard $(POWER_DB)),--power-db $(POWER_DB)) $(if $(wildcard $(CLOCK_DB)),--clock-db $(CLOCK_DB))
 
 .PHONY: checks
 checks: check-reset-x check-scan-shift check-vt-mix check-idle-power check-clock-tree
+
+# The project's own checks of the final design
+FINAL_CHECKS := floorplan scan-shift reset-x vt-mix idle-power clock-tree
+
+.PHONY: final-checks $(addprefix final-check-,$(FINAL_CHECKS))
+final-checks: $(addprefix final-check-,$(FINAL_CHECKS))
+
+final-check-floorplan:
+	$(MAKE) check-floorplan PLACED_DB=$(FINAL_DB)
+
+final-check-scan-shift:
+	$(MAKE) check-scan-shift SCAN_DESIGN=$(FINAL_DB)
+
+final-check-reset-x:
+	$(MAKE) check-reset-x NETLIST=$(FINAL_NETLIST)
+
+final-check-vt-mix:
+	$(MAKE) check-vt-mix VT_DESIGN=$(FINAL_DB)
+
+final-check-idle-power:
+	$(MAKE) check-idle-power POWER_DB=$(FINAL_DB)
+
+final-check-clock-tree:
+	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL_DB)

@@ -5,6 +5,7 @@ import argparse
 import os
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -72,7 +73,8 @@ def vt_design(slvt_cells):
 
 
 def clock_design(balanced, tree=True):
-    # Four clock buffers in series ahead of one flop; the balanced design puts both flops behind them
+    # Four clock buffers in series ahead of one flop; the balanced design puts both flops behind them.
+    # Each clock has a path from one of its flops to another, so that its setup skew is reported.
     direct = "clock_3" if balanced else "core_clk"
     if not tree:
         return PORTS + """  DFFHQNx1_ASAP7_75t_R early (.CLK(core_clk), .D(smp_data[0]), .QN(sym_data[0]));
@@ -85,8 +87,9 @@ endmodule
   BUFx2_ASAP7_75t_R clkbuf_3 (.A(clock_2), .Y(clock_3));
   BUFx2_ASAP7_75t_R clkbuf_fab (.A(fab_clk), .Y(fab_clock));
   DFFHQNx1_ASAP7_75t_R early (.CLK({direct}), .D(smp_data[0]), .QN(sym_data[0]));
-  DFFHQNx1_ASAP7_75t_R late (.CLK(clock_3), .D(smp_data[1]), .QN(sym_data[1]));
+  DFFHQNx1_ASAP7_75t_R late (.CLK(clock_3), .D(sym_data[0]), .QN(sym_data[1]));
   DFFHQNx1_ASAP7_75t_R fabric (.CLK(fab_clock), .D(ctl_in_data[0]), .QN(ctl_out_data[0]));
+  DFFHQNx1_ASAP7_75t_R fabric_next (.CLK(fab_clock), .D(ctl_out_data[0]), .QN(ctl_out_data[1]));
 endmodule
 """
 
@@ -154,6 +157,87 @@ FLOORPLAN_FLOWS = [
     ({"route_global.tcl": "global_route -allow_congestion\n"}, "global routing with no top layer set",
      "sets no top routing layer"),
 ]
+
+
+# Clock tree mutants of the real database: mutation, what it does, message the check must print
+CLOCK_MUTANTS = [
+    ("flop_open", "a flop's clock pin disconnected", "clock pins get no clock"),
+    ("sram_open", "an SRAM clock pin disconnected", "clock pins get no clock"),
+    ("buffer_removed", "a leaf clock buffer removed", "clock pins get no clock"),
+    ("flop_on_port", "a flop moved onto the core_clk port net", "hang on a clock port's net"),
+]
+
+CLOCK_MUTANT_TCL = """read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# Take the first flop, SRAM or leaf clock buffer in the database's own order
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk rclk}} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc first_flop {block} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [clock_pin $inst] ne ""} {
+      return $inst
+    }
+  }
+  error "no flop"
+}
+
+set mutation $::env(MUTATION)
+if {$mutation eq "flop_open"} {
+  set inst [first_flop $block]
+  puts "disconnecting [$inst getName]"
+  [clock_pin $inst] disconnect
+} elseif {$mutation eq "sram_open"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+  }
+  puts "disconnecting [$inst getName]"
+  [clock_pin $inst] disconnect
+} elseif {$mutation eq "buffer_removed"} {
+  set found ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+          set found $inst
+        }
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "no clock buffer drives a flop"
+  }
+  puts "removing [$found getName]"
+  odb::dbInst_destroy $found
+} elseif {$mutation eq "flop_on_port"} {
+  set inst [first_flop $block]
+  set iterm [clock_pin $inst]
+  puts "moving [$inst getName] onto core_clk"
+  $iterm disconnect
+  $iterm connect [$block findNet core_clk]
+} else {
+  error "unknown mutation $mutation"
+}
+write_db $::env(MUTANT_DB)
+"""
 
 
 def run(command, log, env=None):
@@ -234,7 +318,7 @@ def floorplan_cases(build, database):
     return len(cases) + 1, wrong
 
 
-def check_cases(build, power_db):
+def check_cases(build):
     # Write the inputs
     (build / "reset_good.v").write_text(reset_design(symbol_reset=True))
     (build / "reset_bad.v").write_text(reset_design(symbol_reset=False))
@@ -243,16 +327,10 @@ def check_cases(build, power_db):
     (build / "unreadable.odb").write_text("not a database\n")
     (build / "vt_good.v").write_text(vt_design(slvt_cells=2))
     (build / "vt_bad.v").write_text(vt_design(slvt_cells=3))
-    (build / "clock.sdc").write_text(CLOCK_SDC)
-    print("selftest: placing two small clock trees")
-    clock_good = placed_database(build, "clock_good", clock_design(balanced=True))
-    clock_bad = placed_database(build, "clock_bad", clock_design(balanced=False))
-    clock_none = placed_database(build, "clock_none", clock_design(balanced=False, tree=False))
 
     # Each case: name, expected outcome, command, environment
     python = sys.executable
-    clock_tree = ["openroad", "-no_init", "-no_splash", "-exit", ROOT / "checks" / "clock_tree.tcl"]
-    cases = [
+    return [
         ("reset-x, symbol valid with reset", "PASS",
          [python, ROOT / "checks" / "reset_x.py", "--netlist", build / "reset_good.v", "--build", build / "reset_good"],
          None),
@@ -272,61 +350,143 @@ def check_cases(build, power_db):
         ("vt-mix, 30% SLVT", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "vt_bad.v"], None),
         ("vt-mix, missing database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "missing.odb"], None),
         ("vt-mix, unreadable database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "unreadable.odb"], None),
-        ("clock-tree, balanced", "PASS", clock_tree,
-         {"CHECK_DB": str(clock_good), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
-        ("clock-tree, four buffers of skew", "FAIL", clock_tree,
-         {"CHECK_DB": str(clock_bad), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
-        ("clock-tree, database without a tree", "FAIL", clock_tree,
-         {"CHECK_DB": str(clock_none), "CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}),
-        ("idle-power, database that cannot run the workload", "FAIL",
-         [python, ROOT / "checks" / "idle_power.py", clock_bad, "--build", build / "power_bad"], None),
     ]
-    if power_db:
-        cases.append(("idle-power, full-load window taken as idle", "FAIL",
-                      [python, ROOT / "checks" / "idle_power.py", power_db, "--build",
-                       build / "power_swapped", "--idle-window", "load_start_ns", "load_end_ns"], None))
+
+
+def clock_tree_cases(build, clock_db):
+    # Small trees first, then mutants of the real database, each of which must fail for its own reason
+    (build / "clock.sdc").write_text(CLOCK_SDC)
+    print("selftest: placing two small clock trees")
+    clock_good = placed_database(build, "clock_good", clock_design(balanced=True))
+    clock_none = placed_database(build, "clock_none", clock_design(balanced=False, tree=False))
+    check = ["openroad", "-threads", os.environ.get("CHECK_THREADS", "4"), "-no_init", "-no_splash", "-exit",
+             ROOT / "checks" / "clock_tree.tcl"]
+    small = {"CHECK_CORNER": "SS", "CHECK_SDC": str(build / "clock.sdc")}
+    cases = [
+        ("clock-tree, small tree", "PASS", check, {"CHECK_DB": str(clock_good), **small}),
+        ("clock-tree, database without a tree", "FAIL", check, {"CHECK_DB": str(clock_none), **small},
+         "has no clock tree"),
+        ("clock-tree, missing database", "FAIL", check,
+         {"CHECK_DB": str(build / "missing.odb"), "CHECK_CORNER": "SS"}, "not found"),
+    ]
+    if not clock_db:
+        return cases
+    clock_db = Path(clock_db).resolve()
+    cases.append(("clock-tree, real tree at SS", "PASS", check, {"CHECK_DB": str(clock_db), "CHECK_CORNER": "SS"}))
+    cases.append(("clock-tree, real tree at FF", "PASS", check, {"CHECK_DB": str(clock_db), "CHECK_CORNER": "FF"}))
+    mutate = ["openroad", "-no_init", "-no_splash", "-exit", build / "clock_mutant.tcl"]
+    (build / "clock_mutant.tcl").write_text(CLOCK_MUTANT_TCL)
+    for mutation, what, message in CLOCK_MUTANTS:
+        mutant = build / f"clock_{mutation}.odb"
+        print(f"selftest: making the clock tree mutant with {what}")
+        code, _ = run(mutate, build / f"clock_{mutation}.mutant.log",
+                      {"CHECK_DB": str(clock_db), "MUTANT_DB": str(mutant), "MUTATION": mutation})
+        made = mutant if code == 0 and mutant.is_file() else None
+        cases.append((f"clock-tree, {what}", "FAIL", check,
+                      {"CHECK_DB": str(made), "CHECK_CORNER": "SS"}, message))
+    return cases
+
+
+def idle_power_cases(build, power_db):
+    # The real design's cases share one build of the simulations and must fail before power is judged
+    python = sys.executable
+    check = [python, ROOT / "checks" / "idle_power.py"]
+    print("selftest: placing a small design that cannot run the workload")
+    small = placed_database(build, "power_small", clock_design(balanced=False))
+    cases = [
+        ("idle-power, database that cannot run the workload", "FAIL",
+         check + [small, "--build", build / "power_small"], None),
+        ("idle-power, missing database", "FAIL", check + [build / "missing.odb", "--build", build / "power_missing"],
+         None, "is not an .odb database"),
+    ]
+    if not power_db:
+        return cases
+    power_db = Path(power_db).resolve()
+    shared = ["--build", build / "power"]
+
+    # Write a dump that covers only the first microsecond, so that it holds no idle window
+    early = build / "power_early.vcd"
+    early.write_text("$timescale 1ps $end\n$scope module power_replay $end\n$scope module dut $end\n"
+                     "$var wire 1 ! core_clk $end\n$upscope $end\n$upscope $end\n$enddefinitions $end\n"
+                     "#0\n0!\n#1000000\n1!\n")
+    cases += [
+        ("idle-power, full-load window taken as idle", "FAIL",
+         check + [power_db] + shared + ["--idle-window", "load_start_ns", "load_end_ns"], None,
+         "overlaps the full-load window"),
+        ("idle-power, idle window with start and end swapped", "FAIL",
+         check + [power_db] + shared + ["--idle-window", "idle_end_ns", "idle_start_ns"], None,
+         "not after its start"),
+        ("idle-power, idle window bounded by a figure the bench never prints", "FAIL",
+         check + [power_db] + shared + ["--idle-window", "idle_start_ns", "idle_stop_ns"], None,
+         "printed no idle_stop_ns"),
+        ("idle-power, a dump without the idle window", "FAIL",
+         check + [power_db] + shared + ["--vcd", f"idle={early}"], None, "not the idle window"),
+    ]
     return cases
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--power-db", help="placed database of the real design, for the idle power case")
+    parser.add_argument("--power-db", help="placed or final database of the real design, for the idle power cases")
+    parser.add_argument("--clock-db", help="database of the real design with its clock tree, for the clock tree cases")
     parser.add_argument("--floorplan-db", help="placed database of the real design, for the floorplan cases; "
                         "defaults to the idle power database")
-    parser.add_argument("--only", choices=["floorplan"], help="run only the floorplan cases")
+    parser.add_argument("--only", choices=["floorplan", "clock-tree", "idle-power"], help="run only these cases")
     parser.add_argument("--build", default=str(ROOT / "build" / "checks" / "selftest"))
     arguments = parser.parse_args()
     build = Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
+    (build / "missing.odb").unlink(missing_ok=True)
 
-    cases = [] if arguments.only == "floorplan" else check_cases(build, arguments.power_db)
+    cases = []
+    if not arguments.only:
+        cases += check_cases(build)
+    if arguments.only in (None, "clock-tree"):
+        cases += clock_tree_cases(build, arguments.clock_db)
+    if arguments.only in (None, "idle-power"):
+        cases += idle_power_cases(build, arguments.power_db)
 
     # Run them
+    # A case that must fail may name the message of its failure, so that a failure for another reason
+    # does not count.
     wrong = 0
     not_run = 0
-    for number, (name, expected, command, env) in enumerate(cases):
+    for number, (name, expected, command, env, *message) in enumerate(cases):
+        message = message[0] if message else None
         if any(part is None for part in command) or (env and "None" in env.values()):
             print(f"selftest: {name}: NOT RUN, its input could not be made")
             not_run += 1
             continue
-        print(f"selftest: {name}: running")
+        print(f"selftest: {name}: running", flush=True)
+        started = time.monotonic()
         code, lines = run(command, build / f"case_{number}.log", env)
         verdict = "PASS" if code == 0 and any(" PASS" in line for line in lines) else "FAIL"
         failures = [line for line in lines if ": FAIL" in line]
         shown = failures[-1] if failures else (lines[-1] if lines else "no output")
+        if message and verdict == "FAIL":
+            matching = [line for line in failures if message in line]
+            if matching:
+                shown = matching[0]
+            else:
+                verdict = f"FAIL without '{message}'"
+        seconds = f"{time.monotonic() - started:.0f} s"
         if verdict == expected:
-            print(f"selftest: {name}: {verdict} as expected ({shown})")
+            print(f"selftest: {name}: {verdict} as expected in {seconds} ({shown})", flush=True)
         else:
             wrong += 1
-            print(f"selftest: {name}: {verdict}, expected {expected} ({shown}), see {build / f'case_{number}.log'}")
-    if not arguments.power_db and arguments.only != "floorplan":
-        print("selftest: idle-power on the real design: NOT RUN, give POWER_DB a placed database")
-        not_run += 1
+            print(f"selftest: {name}: {verdict}, expected {expected} ({shown}), see {build / f'case_{number}.log'}",
+                  flush=True)
+    for option, check in (("power_db", "idle-power"), ("clock_db", "clock-tree")):
+        if not getattr(arguments, option) and arguments.only in (None, check):
+            print(f"selftest: {check} on the real design: NOT RUN, give --{option.replace('_', '-')} a database")
+            not_run += 1
 
     # Run the floorplan cases on the placed design
     floorplan_db = arguments.floorplan_db or arguments.power_db
     floorplan_count = 0
-    if floorplan_db:
+    if arguments.only not in (None, "floorplan"):
+        pass
+    elif floorplan_db:
         floorplan_count, floorplan_wrong = floorplan_cases(build, Path(floorplan_db).resolve())
         wrong += floorplan_wrong
     else:
