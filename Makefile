@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/trenchet_beq.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all cases model-test bench mutants early ci ci-rtl ci-flow signoff clean
+.PHONY: all cases model-test bench mutants early ci ci-rtl ci-flow signoff final-checks clean
 
 all: report
 
@@ -48,9 +48,14 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 
-# Every stage and the whole sign-off run
-signoff: report
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole
+# Every stage, the whole sign-off run and the project's own checks of the final design
+# The checks run even when the verdict fails, and the target fails if either did. SIGNOFF_FLAGS can
+# add --record.
+signoff: report gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/final build/views build/signoff build/checks

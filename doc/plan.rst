@@ -878,8 +878,36 @@ small ones (1 mW each), and the standard cells draw the power of the sustained w
 
 At most 25% of the standard cells are SLVT, to meet the product's leakage budget.
 
+Clock tree
+----------
+
 The clock tree of each domain is built from its south pin. The unit gates sit near the root and the
 bank gates next to their banks, so at idle only the tree above the closed unit gates keeps running.
+The clock-tree stage builds both trees in these steps:
+
+#. ``scan_en`` is buffered first. Both modes hold it constant, so the stage reads the functional
+   constraints with it left free, which also lets hold repair see the shift paths.
+#. The SRAM clock pins are taken off their nets. Left on, the tree builder puts them on a macro tree
+   of their own and balances every register against it with long delay chains.
+#. The tree builder runs with an LVT BUFx12f root, BUFx4, BUFx6f and BUFx8 below, sink clustering and
+   no dummy loads. Clock wires are estimated on M5 (19 ohm/um), where the trunks run.
+#. Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest its pins driven from
+   that buffer's input. An SRAM clock pin loads 25 fF, as much as about thirty flops, so it is not
+   hung on an existing leaf.
+#. The delay chains that the builder adds to balance gated against ungated branches are shortened
+   until the registers below each chain lie within 20 ps of the mean of the registers that no chain
+   feeds. Without this step the ungated registers, the port registers among them, were clocked about
+   200 ps after the acquisition unit's.
+#. The constraints are read again with ``::clock_tree_built`` set, so that the port budgets count
+   from the mean register arrival, and setup and then hold (15 ps margin) are repaired at the slow
+   and the fast corner together.
+
+In run r10 the unit gates were clocked about 120 ps after the pin and the latest registers about
+490 ps after it, so a unit gate's enable has roughly 370 ps less than a full cycle. Setup repair
+covers it. Hold repair may use the kit's HB1xp67 to HB4xp67 hold buffers, which the general
+don't-use list bars with the other xp cells. The SRAMs'
+typical timing view is derated by 1.5 late at the slow corner and by 0.7 early at the fast corner, and
+the flow applies 0.7 early at both corners because one session holds both.
 
 
 Sizes and margins

@@ -10,7 +10,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 VIEWS := flow/corner.tcl flow/wires.tcl flow/constraints.tcl
 STAGE := flow/stage
 
-.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts route_global
+.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts route_global route_detail eco
 
 # Synthesis
 # The settings fix the clock for the mapper, so the constraints are not among its inputs.
@@ -64,9 +64,45 @@ $(FLOW_BUILD)/timing_%.rpt: $(FLOW_BUILD)/placed.odb FORCE
 # Clock tree with repair against propagated clocks
 cts: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb FORCE
-	$(STAGE) cts $@ $(FLOW_BUILD)/place_detail.key flow/cts.tcl $(VIEWS) $(CONSTRAINTS)
+	$(STAGE) cts $@ $(FLOW_BUILD)/place_detail.key flow/cts.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Global routing of the tree's database
 route_global: $(FLOW_BUILD)/route_global.odb
 $(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/cts.odb FORCE
-	$(STAGE) route_global $@ $(FLOW_BUILD)/cts.key flow/route_global.tcl $(VIEWS) $(CONSTRAINTS)
+	$(STAGE) route_global $@ $(FLOW_BUILD)/cts.key flow/route_global.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Detailed routing
+route_detail: $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route_global.odb FORCE
+	$(STAGE) route_detail $@ $(FLOW_BUILD)/route_global.key flow/route_detail.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Final database, fill and netlists
+# The key hashes the routed database itself, so any routing stage that writes it can come before.
+FLOW_FINAL ?= build/final
+FLOW_VIEWS ?= build/views
+export FLOW_FINAL FLOW_VIEWS
+VIEW_CORNERS := ss tt ff
+
+.PHONY: final gds views
+
+final: $(FLOW_FINAL)/trenchet_beq.odb
+$(FLOW_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/routed.odb FORCE
+	$(STAGE) final $@ $(FLOW_BUILD)/routed.odb flow/final.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Layout stream-out with its check
+gds: $(FLOW_FINAL)/trenchet_beq.gds
+$(FLOW_FINAL)/trenchet_beq.gds: $(FLOW_FINAL)/trenchet_beq.odb FORCE
+	$(STAGE) gds $@ $(FLOW_BUILD)/final.key flow/gds.tcl flow/gds.py
+
+# Hand-off views: abstract, parasitics, netlists and constraints, then one timing model a corner
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/trenchet_beq_$(corner).lib)
+$(FLOW_VIEWS)/trenchet_beq.spef: $(FLOW_FINAL)/trenchet_beq.odb FORCE
+	$(STAGE) views $@ $(FLOW_BUILD)/final.key flow/views.tcl $(CONSTRAINTS)
+
+$(FLOW_VIEWS)/trenchet_beq_%.lib: $(FLOW_VIEWS)/trenchet_beq.spef FORCE
+	FLOW_CORNER=$* FLOW_SCRIPT=flow/views_timing.tcl $(STAGE) views_$* $@ $(FLOW_BUILD)/views.key flow/views_timing.tcl flow/constraints.tcl $(CONSTRAINTS)
+
+# Timing ECO on the routed database
+eco: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb FORCE
+	$(STAGE) eco $@ $(FLOW_BUILD)/route_detail.key flow/eco.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)

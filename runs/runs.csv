@@ -7,3 +7,5 @@ r04,4fc5d18,stopped in setup repair,-96.2 at repair iteration 310,,,not routed,n
 r05,48600d3,detailed placement,-8.0,-18.6,-8.6,not routed,not routed,94880,13432,52.5,15.4,all RTL changes with the 600 ps mapper target; ideal clocks at SS
 r06,5c6f38a with flow/cts.tcl of the next commit,clock tree (4 threads),-8.7,-14.2,+10.0,not routed,not routed,,,,,first clock tree on r05 with setup and hold repair against propagated clocks; 2358 hold buffers
 r07,4812761 with flow/route_global.tcl of the next commit,global route (4 threads),-204.5,-9847.8,+0.4,0,not routed,,,,,global route of r06 on M2-M7; 20.7% usage
+r08,f46b33f with the clock-tree stage of the next commit,clock tree (8 threads; stopped),-164.7,,-201.0,not routed,not routed,,,,,SRAMs on the register tree and scan_en buffered; the builder's delay chains left the port registers 200 ps late and hold unrepairable
+r09,3da972d with the clock-tree stage of the next commit,global route (8 threads; stopped in the last incremental route),+9.9,0.0,+15.0,0,not routed,,,,,delay chains shortened (68 buffers); tree stage -15.0 setup and -81.9 hold at the tap-store SRAM inputs with plain hold buffers

@@ -1,0 +1,86 @@
+# Timing ECO on the routed database
+
+set build $::env(FLOW_BUILD)
+read_db $build/routed.odb
+source flow/corners.tcl
+source flow/wires.tcl
+source flow/constraints.tcl
+source flow/modes.tcl
+set ::clock_tree_built 1
+read_repair_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Time the extracted wires at both corners
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded > $build/eco_before.rpt
+
+# Record each signal net's pins and their places, to find the nets that the ECO touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# Repair hold, then setup, on the extracted wires, and legalize
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, then route those nets again
+set after [net_pins]
+set touched 0
+dict for {name places} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "ECO touched $touched nets"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
+
+# Fill the rows again and check
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+write_db $build/eco.odb
+
+# Time the extracted wires again
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/eco.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/eco.rpt
