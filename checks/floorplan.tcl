@@ -214,11 +214,15 @@ measure "placement" {
 }
 
 # Measure utilization and outline
+# Filler and decap cells only fill the rows, so they count as free area.
 measure "utilization" {
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]

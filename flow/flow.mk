@@ -106,3 +106,12 @@ $(FLOW_VIEWS)/trenchet_beq_%.lib: $(FLOW_VIEWS)/trenchet_beq.spef FORCE
 eco: $(FLOW_BUILD)/eco.odb
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb FORCE
 	$(STAGE) eco $@ $(FLOW_BUILD)/route_detail.key flow/eco.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+
+# Layout picture of a database, cells coloured by unit, without fill and taps
+PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb
+PICTURE ?= build/picture.png
+
+.PHONY: picture
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE).boxes $(PICTURE)

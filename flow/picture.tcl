@@ -27,7 +27,7 @@ set out [open $::env(PICTURE_BOXES) w]
 set box [$block getDieArea]
 puts $out "die [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]"
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
+  if {![$inst isPlaced] || [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
