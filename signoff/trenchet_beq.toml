@@ -66,6 +66,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# Clock-domain crossings of the fabric interface
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric.request_fifo.read_binary[3]", "fabric.request_fifo.read_gray", "fabric.request_fifo.write_binary[3]", "fabric.request_fifo.write_gray", "fabric.response_fifo.read_binary[3]", "fabric.response_fifo.read_gray", "fabric.response_fifo.write_binary[3]", "fabric.response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; synthesis merged each pointer's top binary bit with its equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fabric.request_fifo.storage"]
+to = ["parser.word_last_q", "parser.word_q"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fabric.response_fifo.storage"]
+to = ["fabric.ctl_out_data", "fabric.ctl_out_last"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, synchronized into both domains for assertion and release"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
