@@ -154,8 +154,8 @@ FLOORPLAN_FLOWS = [
     ({"route.tcl": "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)\n",
       "route.mk": "export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER ?= M9\n"},
      "M9 as the top routing layer through a Make variable", "gives M9 as the top routing layer"),
-    ({"route_global.tcl": "global_route -allow_congestion\n"}, "global routing with no top layer set",
-     "sets no top routing layer"),
+    ({"route_global.tcl": "global_route -allow_congestion\n", "route_detail.tcl": "detailed_route\n",
+      "eco.tcl": "detailed_route\n"}, "routing stages with no top layer set", "sets no top routing layer"),
 ]
 
 

@@ -9,4 +9,4 @@ r06,5c6f38a with flow/cts.tcl of the next commit,clock tree (4 threads),-8.7,-14
 r07,4812761 with flow/route_global.tcl of the next commit,global route (4 threads),-204.5,-9847.8,+0.4,0,not routed,,,,,global route of r06 on M2-M7; 20.7% usage
 r08,f46b33f with the clock-tree stage of the next commit,clock tree (8 threads; stopped),-164.7,,-201.0,not routed,not routed,,,,,SRAMs on the register tree and scan_en buffered; the builder's delay chains left the port registers 200 ps late and hold unrepairable
 r09,3da972d with the clock-tree stage of the next commit,global route (8 threads; stopped in the last incremental route),+9.9,0.0,+15.0,0,not routed,,,,,delay chains shortened (68 buffers); tree stage -15.0 setup and -81.9 hold at the tap-store SRAM inputs with plain hold buffers
-r10,e82a3d1,GDS and whole sign-off (8 threads),-51.8,-764.0,-29.2,0,5 router shorts; 6870 DRC markers,@@CELLS@@,14809,55.9,14.4,first full pass; numbers from signoff at SS (setup) and FF (hold); HB hold buffers and shortened delay chains
+r10,e82a3d1,GDS and whole sign-off (8 threads),-51.8,-764.0,-29.2,0,5 router shorts; 6870 DRC markers,99307,14809,55.9,14.4,first full pass; numbers from signoff at SS (setup) and FF (hold); HB hold buffers and shortened delay chains
