@@ -55,9 +55,16 @@ after the fourteenth, and the last 38 passes left those 5::
 
 The five are M7 shorts between signal wires and VDD or VSS over the tap store, where the grid's via
 stacks from the SRAM pins reach M8 and M9. The stage's own extraction read +56.9 ps setup and -48.8
-ps hold, against the sign-off figures below, so it found nothing to repair on setup.
+ps hold, against the sign-off figures below, so the flow saw no setup miss.
 
-The whole sign-off run took @@SIGNOFF_MINUTES@@ minutes with 8 jobs. Its misses:
+The whole sign-off run took 48 minutes with 8 jobs, nearly all of it in the rtl check, and ended::
+
+   SIGNOFF FAIL trenchet_beq (not signed off): 7 passed; failed: gatesim, equiv, structure,
+   placement, macros, grid, antenna, power, corners, parasitics, clocks, sdc, constrained,
+   exceptions, record; open: rtl, crossings, routing, ir, drc, lvs, slack, electrical
+
+Every failed check failed only on its own pending row, written before the layout existed, under
+which nothing failed any more. Its misses:
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +88,9 @@ The whole sign-off run took @@SIGNOFF_MINUTES@@ minutes with 8 jobs. Its misses:
      - 6.84% and 4.48% at the RLS register files
    * - crossings unlisted
      - the FIFO pointers, the FIFO words and the reset ports had no ``[[crossing]]`` entry
+   * - rtl outputs, registers, macros
+     - ctl_in_ready, 10,629 of 12,939 register next states and 79 SRAM inputs differ from the RTL
+       as the check reads it, while equiv and gatesim pass; not yet analysed
 
 The project's own checks on the final database: floorplan PASS (55.9%), scan shift PASS (17 chains,
 13,237 flops), four-state reset PASS, Vt PASS (14.37% SLVT), clock tree PASS at SS and FF, idle
