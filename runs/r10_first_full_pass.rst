@@ -64,7 +64,13 @@ The whole sign-off run took 48 minutes with 8 jobs, nearly all of it in the rtl 
    exceptions, record; open: rtl, crossings, routing, ir, drc, lvs, slack, electrical
 
 Every failed check failed only on its own pending row, written before the layout existed, under
-which nothing failed any more. Its misses:
+which nothing failed any more. A second whole run with the rows renewed (6 jobs) ended::
+
+   SIGNOFF FAIL trenchet_beq (not signed off): 20 passed; failed: rtl, crossings; open: routing,
+   ir, drc, lvs, slack, electrical
+
+The rows for rtl and crossings were added while it ran; ``signoff run --only crossings`` then read
+OPEN. Its figures equal the first run's in runs/signoff.csv. The misses:
 
 .. list-table::
    :header-rows: 1

@@ -14,8 +14,11 @@ of 64 ONUs are kept for warm starts. The block is one flat level, `trenchet_beq`
 **The block is not signed off.** Its first full pass, run r10, went from synthesis through the clock
 tree, routing, fill and GDS to a whole sign-off run in the modes func and shift at SS, TT and FF.
 That run ended SIGNOFF FAIL, because the pending list still held the rows written before the layout
-existed, and a row under a check that passes fails that check. The rows now name the run's misses,
-each with its figure and cause. The figures below come from commit e82a3d1 (RTL, constraints and flow) with the sign-off
+existed, and a row under a check that passes fails that check. A second whole run on the same
+layout, with the rows renewed, passed 20 checks and ended SIGNOFF FAIL on rtl and crossings only,
+whose rows were added while it ran; routing, ir, drc, lvs, slack and electrical stood open. A
+later `signoff run --only crossings` reads OPEN. The rtl row has not yet been read by a run of its
+own, which takes 48 minutes. The figures below come from commit e82a3d1 (RTL, constraints and flow) with the sign-off
 configuration of f138931, built with `FLOW_THREADS=8`. The RTL is frozen as it stands since commit 4961335 (see RTL freeze).
 
 | Target | Required | Measured | Source |
