@@ -53,16 +53,11 @@ set_output_delay {*}$fab_edge -max 1100 $control_out
 set_output_delay {*}$fab_edge -min 0 $control_out
 
 # Resets
-# Both reset ports are asynchronous, so no clock launches them. Bound every path from them to one
-# compute period and drop their hold checks. Besides the synchronizers they gate ctl_in_ready,
-# ctl_out_valid and the request FIFO's write directly, so that no transfer is accepted in reset.
+# Both reset ports are asynchronous and reach only the first stages of their synchronizers, so no
+# clock launches them. Bound every path from them to one compute period and drop their hold checks.
 set reset_in [get_ports {core_rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 888 -from $reset_in
 set_false_path -hold -from $reset_in
-
-# Allow the outputs' own 1,100 ps budget on top of that bound where a reset port gates a handshake
-# output, since a max delay to an output port counts the output delay as well.
-set_max_delay -ignore_clock_latency 1988 -from $reset_in -to [get_ports {ctl_in_ready ctl_out_valid}]
 
 # Bound every synchronizer first stage to one compute period, so that the bits of a Gray pointer
 # arrive within one cycle of each other. The clocks are asynchronous, so hold does not apply.

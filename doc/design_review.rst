@@ -198,6 +198,8 @@ These were found while testing and constraining the design.
        register, so a reset can change these outputs at any point of a ``fab_clk`` cycle. The
        scheduler's capturing flop can then go metastable on that edge.
      - Minor
-     - Open. The constraints bound the path to one compute period plus the port budget. A registered
-       handshake would accept transfers for two cycles into a FIFO that is being emptied.
-     - Timing of the reset-to-output paths in every placed run
+     - The handshakes follow the synchronized resets only, so ``ctl_in_ready`` and ``ctl_out_valid``
+       drop from the third ``fab_clk`` edge after a reset port falls. A word taken before then is lost
+       with the FIFO that the reset empties, and counts as taken for the discard rule.
+     - Port rules and ``reset_core``, ``reset_fab``, ``reset_both`` (words offered as the reset falls
+       and held through it); the crossings check of sign-off

@@ -623,11 +623,11 @@ Each reset may be asserted at any time, for at least its minimum length in cycle
      - While ``core_rst_n`` is low
      - While ``fab_rst_n`` is low
    * - ``ctl_in_ready``
-     - 0
-     - 0
+     - 0 from the third ``fab_clk`` edge after the port falls
+     - 0 from the third ``fab_clk`` edge after the port falls
    * - ``ctl_out_valid``
      - May stay 1 for a word already offered, and may offer the closing error word
-     - 0
+     - 0 from the third ``fab_clk`` edge after the port falls
    * - ``sym_valid``, ``sym_data``, ``sym_onu``
      - 0 from the fourth ``core_clk`` edge after the port falls
      - Bursts continue unchanged
@@ -635,10 +635,12 @@ Each reset may be asserted at any time, for at least its minimum length in cycle
      - Ignored
      - Taken as usual
 
-``ctl_in_ready`` drops in the cycle in which either reset port falls, and ``ctl_out_valid`` in the
-cycle in which ``fab_rst_n`` falls, because both are gated by the raw ports as well as by the
-synchronized resets. The outputs of the compute domain follow the synchronized reset, which asserts
-two to three edges after the port.
+Every output follows the synchronized reset of its domain, which asserts two to three edges of that
+domain's clock after the port falls. The reset ports gate no output directly, so a reset edge never
+reaches a register except through a synchronizer. A ``ctl_in`` word taken in the cycles before
+``ctl_in_ready`` drops goes into the request FIFO, which the reset empties, and counts as taken for
+the discard rule below. A response word taken in the cycles before ``ctl_out_valid`` drops at a
+fabric reset is lost with the rest of the FIFO.
 
 Reset of the compute domain alone
 ---------------------------------

@@ -992,8 +992,8 @@ The self-checking testbench (``tb/trenchet_beq_tb.sv``) is written from this spe
 interface description. It reads the case files, drives the ports with random gaps between
 ``ctl_in`` words and random ``ctl_out_ready`` stalls, and compares every output symbol, its ONU tag
 and its valid cycle, and every response word. In every run it also checks the port rules of the
-interface description: ``ctl_in_ready`` low while either reset port is low, a response word held
-until it is taken, ``sym_data`` and ``sym_onu`` at 0 between symbols, and no unknown value on a
+interface description: ``ctl_in_ready`` low from the third ``fab_clk`` edge after a reset port
+falls, a response word held until it is taken, ``sym_data`` and ``sym_onu`` at 0 between symbols, and no unknown value on a
 control output after reset.
 
 .. list-table::

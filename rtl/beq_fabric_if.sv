@@ -96,11 +96,11 @@ module beq_fabric_if #(
   assign core_only_rst = core_rst_in_fab && !scan_mode && !fab_rst;
 
   // Accept request words
-  // Gate ready with both raw reset ports as well, because the synchronized resets arrive two
-  // cycles after a port falls.
-  assign ctl_in_ready = fab_rst_n && core_rst_n && !fab_link_rst && (inbound_discard || inbound_ready);
+  // Ready follows the synchronized resets only. Gating it with the raw ports as well let a reset
+  // edge reach the framing registers and FIFO pointers within one fab_clk cycle of the capture.
+  assign ctl_in_ready = !fab_link_rst && (inbound_discard || inbound_ready);
   assign inbound_accept = ctl_in_valid && ctl_in_ready;
-  assign inbound_valid = ctl_in_valid && fab_rst_n && core_rst_n && !inbound_discard;
+  assign inbound_valid = ctl_in_valid && !inbound_discard;
 
   beq_async_fifo #(
     .WIDTH     (33),
@@ -155,7 +155,7 @@ module beq_fabric_if #(
   );
 
   // Drive response words from a register
-  assign ctl_out_valid = outbound_held && fab_rst_n && !fab_rst;
+  assign ctl_out_valid = outbound_held && !fab_rst;
   assign outbound_accept = ctl_out_valid && ctl_out_ready;
   assign outbound_free = !outbound_held || outbound_accept;
   assign outbound_open_next = outbound_accept ? !ctl_out_last : outbound_open;

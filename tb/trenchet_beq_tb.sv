@@ -30,6 +30,9 @@ module trenchet_beq_tb;
   localparam real FAB_PHASE_NS = 0.537;
   localparam int LEAD_IN_CYCLES = 16;
   localparam int READY_RETURN_EDGES = 4;
+  // The fabric handshake follows the synchronized resets, so words may still move at the first two
+  // fab_clk edges after a reset port falls.
+  localparam int RESET_HANDSHAKE_EDGES = 3;
   localparam int DRAIN_CYCLES = 5000;
   // The symbol outputs clear through the reset synchronizer, so they may run for up to three more edges.
   localparam int RESET_QUIET_EDGES = 4;
@@ -153,7 +156,9 @@ module trenchet_beq_tb;
   int sym_next = 0;
   int symbols_seen = 0;
   int core_reset_edges = 0;
+  int core_reset_fab_edges = 0;
   int fab_reset_edges = 0;
+  int release_edges = 0;
 
   // Response checking state
   rsp_item_t rsp_expect[$];
@@ -169,6 +174,7 @@ module trenchet_beq_tb;
   logic [31:0] out_held_data = '0;
   bit ctl_case_done = 1'b0;
   bit in_taken = 1'b0;
+  bit in_lost = 1'b0;
   event fab_sampled;
 
   // Random numbers
@@ -332,9 +338,20 @@ module trenchet_beq_tb;
       fab_reset_edges++;
     else
       fab_reset_edges = 0;
+    if (!core_rst_n)
+      core_reset_fab_edges++;
+    else
+      core_reset_fab_edges = 0;
+    if (!core_rst_n || !fab_rst_n)
+      release_edges = 0;
+    else
+      release_edges++;
 
     check_fabric_outputs();
+
+    // A word taken while a reset port is low goes into the request FIFO that the reset empties
     in_taken = ctl_in_valid && ctl_in_ready === 1'b1;
+    in_lost = in_taken && (!core_rst_n || !fab_rst_n);
     if (verbose && in_taken)
       $display("[%0.3f ns] ctl_in %0d %h", $realtime, ctl_in_last, ctl_in_data);
 
@@ -354,11 +371,10 @@ module trenchet_beq_tb;
   end
 
   function automatic void check_fabric_outputs();
-    if ((!core_rst_n || !fab_rst_n) && ctl_in_ready !== 1'b0)
-      check_failed("ctl_in_ready not low while a reset is asserted");
-
-    if (ctl_in_valid && ctl_in_ready === 1'b1 && (!core_rst_n || !fab_rst_n))
-      check_failed("ctl_in word accepted while a reset is asserted");
+    if ((core_reset_fab_edges >= RESET_HANDSHAKE_EDGES || fab_reset_edges >= RESET_HANDSHAKE_EDGES) &&
+        ctl_in_ready !== 1'b0)
+      check_failed($sformatf("ctl_in_ready not low %0d fab_clk edges into core reset, %0d into fab reset",
+                             core_reset_fab_edges, fab_reset_edges));
 
     if (!outputs_checked)
       return;
@@ -372,7 +388,7 @@ module trenchet_beq_tb;
     if (ctl_out_valid && $isunknown({ctl_out_last, ctl_out_data}))
       check_failed($sformatf("unknown response word last=%b data=%h", ctl_out_last, ctl_out_data));
 
-    if (!fab_rst_n && ctl_out_valid)
+    if (fab_reset_edges >= RESET_HANDSHAKE_EDGES && ctl_out_valid)
       check_failed($sformatf("ctl_out_valid high %0d cycles into fab reset", fab_reset_edges));
 
     // A word offered and not taken must stay on the port, whatever the core side does.
@@ -490,8 +506,7 @@ module trenchet_beq_tb;
     return {OP_REG_WRITE, 20'h0, address};
   endfunction
 
-  // Drive fabric inputs a quarter period after the edge, away from the DUT's sampling edge.
-  // A word offered at once with a reset is therefore offered while the reset holds ready low.
+  // Drive fabric inputs a quarter period after the edge, away from the DUT's sampling edge
   task automatic offer_word(bit last, logic [31:0] data);
     #(FAB_PERIOD_NS / 4.0);
     ctl_in_valid = 1'b1;
@@ -513,17 +528,18 @@ module trenchet_beq_tb;
     withdraw_word();
   endtask
 
-  // Take the word held through a reset, which must go within the ready return time of the specification
-  task automatic wait_accepted_after_reset();
-    int edges;
-    wait (core_rst_n && fab_rst_n);
-    edges = 0;
-    do begin
+  // Offer a word as a reset falls, at once or once ready has dropped, and report whether it was lost.
+  // A word held through the reset must be taken within the ready return time.
+  task automatic send_held_word(bit last, logic [31:0] data, bit after_drop, output bit lost);
+    if (after_drop)
+      repeat (RESET_HANDSHAKE_EDGES - 1) @(posedge fab_clk);
+    offer_word(last, data);
+    do
       @(fab_sampled);
-      edges++;
-    end while (!in_taken);
-    if (edges > READY_RETURN_EDGES)
-      check_failed($sformatf("held word taken %0d fab_clk edges after the reset, not within %0d", edges,
+    while (!in_taken);
+    lost = in_lost;
+    if (!lost && release_edges > READY_RETURN_EDGES)
+      check_failed($sformatf("held word taken %0d fab_clk edges after the reset, not within %0d", release_edges,
                              READY_RETURN_EDGES));
     withdraw_word();
   endtask
@@ -535,22 +551,32 @@ module trenchet_beq_tb;
     wait_accepted();
   endtask
 
+  // Expect the response at the edge that takes its header, unless a reset port was low at that edge
+  task automatic read_expecting(logic [7:0] address, logic [31:0] value, logic [31:0] other, bit any,
+                                bit capture);
+    if (random_below(100) < ctl_gap_percent)
+      repeat (1 + random_below(3)) @(posedge fab_clk);
+    offer_word(1'b1, read_header(address));
+    do
+      @(fab_sampled);
+    while (!in_taken);
+    if (!in_lost) begin
+      expect_word(1'b0, read_header(address));
+      expect_item(1'b1, value, other, any, capture);
+    end
+    withdraw_word();
+  endtask
+
   task automatic read_register(logic [7:0] address, logic [31:0] value);
-    expect_word(1'b0, read_header(address));
-    expect_word(1'b1, value);
-    send_word(1'b1, read_header(address));
+    read_expecting(address, value, value, 1'b0, 1'b0);
   endtask
 
   task automatic read_register_capture(logic [7:0] address);
-    expect_word(1'b0, read_header(address));
-    expect_item(1'b1, '0, '0, 1'b1, 1'b1);
-    send_word(1'b1, read_header(address));
+    read_expecting(address, '0, '0, 1'b1, 1'b1);
   endtask
 
   task automatic read_register_either(logic [7:0] address, logic [31:0] value, logic [31:0] other);
-    expect_word(1'b0, read_header(address));
-    expect_item(1'b1, value, other, 1'b0, 1'b1);
-    send_word(1'b1, read_header(address));
+    read_expecting(address, value, other, 1'b0, 1'b1);
   endtask
 
   task automatic wait_responses(int limit_cycles);
@@ -799,6 +825,36 @@ module trenchet_beq_tb;
     join
   endtask
 
+  function automatic string describe_take(bit lost);
+    if (lost)
+      return "taken in the reset";
+    return "held through the reset";
+  endfunction
+
+  // Pulse the core reset (0), the fab reset (1) or both (2)
+  task automatic pulse_reset(int kind);
+    if (kind == 0)
+      pulse_core_reset();
+    else if (kind == 1)
+      pulse_fab_reset();
+    else
+      pulse_both_resets();
+  endtask
+
+  // Offer a read as the reset falls, and expect its response unless the header was lost in the reset
+  task automatic read_through_reset(int kind, logic [7:0] address, logic [31:0] value, bit after_drop);
+    bit lost;
+    fork
+      pulse_reset(kind);
+      send_held_word(1'b1, read_header(address), after_drop, lost);
+    join
+    if (!lost) begin
+      expect_word(1'b0, read_header(address));
+      expect_word(1'b1, value);
+    end
+    $display("tb: read of register %h %s", address, describe_take(lost));
+  endtask
+
   // Stop checking symbols until the core side has been reset
   function automatic void cut_symbols();
     symbols_cut = 1'b1;
@@ -841,18 +897,30 @@ module trenchet_beq_tb;
     ready_allow = 0;
   endfunction
 
-  // Send a packet as the scheduler does, which drops a started packet when its own side is reset
-  task automatic send_packet(logic [31:0] words[$], output bit delivered, output real first_ns);
+  // Send a packet as the scheduler does, which drops a started packet when its own side is reset.
+  // A word taken at the edge that shows the reset still counts as sent, and is lost.
+  task automatic send_packet(logic [31:0] words[$], output bit delivered, output real first_ns, output real last_ns,
+                             output bit lost);
     int index;
     bit started;
     index = 0;
     started = 1'b0;
     delivered = 1'b0;
     first_ns = 0.0;
+    last_ns = 0.0;
+    lost = 1'b0;
     while (index < words.size()) begin
       offer_word(index == words.size() - 1, words[index]);
       forever begin
         @(fab_sampled);
+        if (in_taken) begin
+          if (!started)
+            first_ns = $realtime;
+          last_ns = $realtime;
+          lost |= in_lost;
+          started = 1'b1;
+          index++;
+        end
         if (!fab_rst_n) begin
           withdraw_word();
           wait (fab_rst_n);
@@ -861,10 +929,6 @@ module trenchet_beq_tb;
           break;
         end
         if (in_taken) begin
-          if (!started)
-            first_ns = $realtime;
-          started = 1'b1;
-          index++;
           withdraw_word();
           break;
         end
@@ -1013,6 +1077,7 @@ module trenchet_beq_tb;
   endtask
 
   task automatic run_reset_core();
+    bit lost;
     start_after_reset_case();
     wait_line(case_valid.size() / 3 + random_below(case_valid.size() / 3));
 
@@ -1021,35 +1086,57 @@ module trenchet_beq_tb;
     open_traffic(REG_STEP);
     begin_resync();
     cut_symbols();
-    #(random_below(1000) * period_ns / 1000.0);
+    // Keep every reset port fall off the fab_clk edge, where the bench's edge count would race the
+    // synchronizer flops.
+    #((1 + random_below(999)) * period_ns / 1000.0);
     fork
       pulse_core_reset();
-      offer_word(1'b1, read_header(REG_VALID_COUNT));
+      send_held_word(1'b1, read_header(REG_VALID_COUNT), 1'b0, lost);
     join
     set_stream(STREAM_IDLE);
     symbols_cut = 1'b0;
     release_traffic();
 
-    // The rest of the cut packet goes first and must be discarded
-    wait_accepted_after_reset();
+    // The last word is lost with the FIFO or discarded, and either way the next packet must go through
+    $display("tb: last word of the cut packet %s", describe_take(lost));
     read_register(REG_STEP, STEP_RESET);
     wait_responses(2000);
     replay_case();
 
-    // Hold a fresh read through a reset between packets
-    $display("tb: core reset between packets");
+    // Cut a register write again and offer its last word once ready has dropped
+    $display("tb: core reset in mid-packet with the last word held");
+    send_word(1'b0, write_header(REG_STEP));
     begin_resync();
-    expect_word(1'b0, read_header(REG_ID));
-    expect_word(1'b1, ID_VALUE);
     cut_symbols();
-    #(random_below(1000) * period_ns / 1000.0);
+    #((1 + random_below(999)) * period_ns / 1000.0);
     fork
       pulse_core_reset();
-      offer_word(1'b1, read_header(REG_ID));
+      send_held_word(1'b1, read_header(REG_VALID_COUNT), 1'b1, lost);
     join
     set_stream(STREAM_IDLE);
     symbols_cut = 1'b0;
-    wait_accepted_after_reset();
+    read_register(REG_STEP, STEP_RESET);
+    wait_responses(2000);
+
+    // Hold a fresh read through a reset between packets
+    $display("tb: core reset between packets");
+    begin_resync();
+    cut_symbols();
+    #((1 + random_below(999)) * period_ns / 1000.0);
+    read_through_reset(0, REG_ID, ID_VALUE, 1'b1);
+    set_stream(STREAM_IDLE);
+    symbols_cut = 1'b0;
+    wait_responses(2000);
+
+    // Offer a fresh read as the reset falls
+    $display("tb: core reset between packets with the read offered at once");
+    begin_resync();
+    cut_symbols();
+    #((1 + random_below(999)) * period_ns / 1000.0);
+    read_through_reset(0, REG_LAMBDA, LAMBDA_RESET, 1'b0);
+    set_stream(STREAM_IDLE);
+    symbols_cut = 1'b0;
+    read_register(REG_ID, ID_VALUE);
     wait_responses(2000);
     wait_core_cycles(LEAD_IN_CYCLES);
   endtask
@@ -1062,20 +1149,22 @@ module trenchet_beq_tb;
     $display("tb: fab reset at line %0d in mid-packet", stream_line);
     open_traffic(REG_STEP);
     begin_resync();
-    expect_word(1'b0, read_header(REG_STEP));
-    expect_word(1'b1, STEP_RESET);
-    #(random_below(1000) * FAB_PERIOD_NS / 1000.0);
-    fork
-      pulse_fab_reset();
-      offer_word(1'b1, read_header(REG_STEP));
-    join
+    #((1 + random_below(999)) * FAB_PERIOD_NS / 1000.0);
+    read_through_reset(1, REG_STEP, STEP_RESET, 1'b0);
     forget_open_response();
     release_traffic();
-    wait_accepted_after_reset();
+    read_register(REG_ID, ID_VALUE);
+    wait_responses(2000);
+
+    // Hold a fresh read through a reset between packets
+    $display("tb: fab reset between packets");
+    begin_resync();
+    #((1 + random_below(999)) * FAB_PERIOD_NS / 1000.0);
+    read_through_reset(1, REG_ID, ID_VALUE, 1'b1);
     wait_responses(2000);
 
     // The core side never stopped, so the case must finish exactly
-    $display("tb: finishing the case after the fab reset");
+    $display("tb: finishing the case after the fab resets");
     finish_case();
   endtask
 
@@ -1086,19 +1175,24 @@ module trenchet_beq_tb;
     $display("tb: both resets at line %0d in mid-packet", stream_line);
     open_traffic(REG_STEP);
     begin_resync();
-    expect_word(1'b0, read_header(REG_STEP));
-    expect_word(1'b1, STEP_RESET);
     cut_symbols();
-    #(random_below(1000) * FAB_PERIOD_NS / 1000.0);
-    fork
-      pulse_both_resets();
-      offer_word(1'b1, read_header(REG_STEP));
-    join
+    #((1 + random_below(999)) * FAB_PERIOD_NS / 1000.0);
+    read_through_reset(2, REG_STEP, STEP_RESET, 1'b0);
     forget_open_response();
     set_stream(STREAM_IDLE);
     symbols_cut = 1'b0;
     release_traffic();
-    wait_accepted_after_reset();
+    read_register(REG_ID, ID_VALUE);
+    wait_responses(2000);
+
+    // Hold a fresh read through both resets between packets
+    $display("tb: both resets between packets");
+    begin_resync();
+    cut_symbols();
+    #((1 + random_below(999)) * FAB_PERIOD_NS / 1000.0);
+    read_through_reset(2, REG_ID, ID_VALUE, 1'b1);
+    set_stream(STREAM_IDLE);
+    symbols_cut = 1'b0;
     wait_responses(2000);
     replay_case();
   endtask
@@ -1111,8 +1205,10 @@ module trenchet_beq_tb;
     logic [31:0] allowed;
     logic [31:0] other;
     real first_ns;
+    real last_ns;
     real assert_ns;
     bit delivered;
+    bit lost;
     int kind;
     int points;
 
@@ -1136,28 +1232,23 @@ module trenchet_beq_tb;
       assert_ns = 0.0;
       fork
         begin
-          send_packet(packet, delivered, first_ns);
+          send_packet(packet, delivered, first_ns, last_ns, lost);
           read_register(REG_LAMBDA, LAMBDA_RESET);
         end
         begin
           #(0.2 + (i / 3) * 0.77);
           assert_ns = $realtime;
           begin_resync();
-          if (kind == 0)
-            pulse_core_reset();
-          else if (kind == 1)
-            pulse_fab_reset();
-          else
-            pulse_both_resets();
+          pulse_reset(kind);
           if (kind != 0)
             forget_open_response();
         end
       join
 
       // Work out which step values the write may have left
-      if (!delivered || first_ns < assert_ns) begin
+      if (!delivered || first_ns < assert_ns || lost) begin
         allowed = kind == 1 ? step_now : STEP_RESET;
-        other = delivered && kind == 1 ? step_value : allowed;
+        other = delivered && kind == 1 && last_ns < assert_ns ? step_value : allowed;
       end else begin
         allowed = step_value;
         other = step_value;
