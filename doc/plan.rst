@@ -723,6 +723,10 @@ the datapath registers behind them have no enable multiplexer. The synchronized 
 is ORed into every gate enable. Without it a reset during a gap in the stream would never reach the
 datapath registers, which would keep the old burst's state and could fire a stale write-back later.
 
+The samples reach the acquisition unit through an AND with its gate enable. The Stokes products
+are combinational ahead of their registers, so between bursts they would otherwise follow the
+stream, which cost about 1.1 mW of the idle window in run r10.
+
 Resets
 ------
 

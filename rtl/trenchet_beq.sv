@@ -331,12 +331,18 @@ module trenchet_beq
   logic                        acquire_busy;
   logic [WORKING_SET_BITS-1:0] working_set;
 
+  // Hold the acquisition operands at 0 while its unit is closed, so that the Stokes products do not
+  // follow the sample stream between bursts.
+  logic [63:0] acquire_sample;
+
+  assign acquire_sample = sample & {64{unit_enable[UNIT_ACQUIRE]}};
+
   beq_acquire acquire (
     .clk         (unit_clk[UNIT_ACQUIRE]),
     .rst         (core_rst),
     .en          (valid[VALID_ACQUIRE]),
     .scan_en     (scan_en),
-    .sample      (sample),
+    .sample      (acquire_sample),
     .start       (burst_start),
     .lambda      (burst_lambda),
     .warm_valid  (warm_valid),
