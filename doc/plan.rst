@@ -723,9 +723,11 @@ the datapath registers behind them have no enable multiplexer. The synchronized 
 is ORed into every gate enable. Without it a reset during a gap in the stream would never reach the
 datapath registers, which would keep the old burst's state and could fire a stale write-back later.
 
-The samples reach the acquisition unit through an AND with its gate enable. The Stokes products
-are combinational ahead of their registers, so between bursts they would otherwise follow the
-stream, which cost about 1.1 mW of the idle window in run r10.
+The samples reach the acquisition unit through an AND with a window that opens when the sequencer
+loads a descriptor and stays open while RLS is busy. The Stokes products are combinational ahead
+of their registers, so between bursts they would otherwise follow the stream, which cost about
+1.1 mW of the idle window in run r10. The window comes from registers, because an AND with the
+start itself cost 150 ps on the product paths at placement.
 
 Resets
 ------

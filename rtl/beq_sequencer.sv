@@ -28,6 +28,7 @@ module beq_sequencer
   output logic        rls_overrun,
 
   output logic        burst_start,
+  output logic        burst_window,
   output logic [15:0] burst_lambda,
   output logic        warm_request,
   output logic        warm_wanted,
@@ -165,6 +166,7 @@ module beq_sequencer
   end
 
   assign burst_start = valid & input_active_q & (input_phase_q == 6'd0);
+  assign burst_window = input_active_q;
   assign burst_lambda = input_lambda_q;
   assign warm_request = valid & input_active_q & (input_phase_q == 6'(WARM_PHASE));
   assign warm_wanted = input_warm_q;

@@ -243,6 +243,7 @@ module trenchet_beq
 
   // Sequencer
   logic                        burst_start;
+  logic                        burst_window;
   logic [15:0]                 burst_lambda;
   logic                        warm_request;
   logic                        warm_wanted;
@@ -280,6 +281,7 @@ module trenchet_beq
     .reject_overlap       (reject_overlap),
     .rls_overrun          (rls_overrun),
     .burst_start          (burst_start),
+    .burst_window         (burst_window),
     .burst_lambda         (burst_lambda),
     .warm_request         (warm_request),
     .warm_wanted          (warm_wanted),
@@ -331,11 +333,12 @@ module trenchet_beq
   logic                        acquire_busy;
   logic [WORKING_SET_BITS-1:0] working_set;
 
-  // Hold the acquisition operands at 0 while its unit is closed, so that the Stokes products do not
-  // follow the sample stream between bursts.
+  // Hold the acquisition operands at 0 outside a burst's start and RLS, so that the Stokes products
+  // do not follow the sample stream between bursts. The window opens at the descriptor's load, ahead
+  // of the start, and comes from registers, because the start itself is too late for the products.
   logic [63:0] acquire_sample;
 
-  assign acquire_sample = sample & {64{unit_enable[UNIT_ACQUIRE]}};
+  assign acquire_sample = sample & {64{burst_window | acquire_busy}};
 
   beq_acquire acquire (
     .clk         (unit_clk[UNIT_ACQUIRE]),
