@@ -33,8 +33,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # The stock adder map ties every sum to FAx1 and HAxp5, which are too slow for the 8x10 products at 888 ps.
 export ADDER_MAP_FILE =
-# Booth-encoded multipliers with Wallace trees, which took 130 ps off a sub-filter's products
-export SYNTH_ARGS = -noabc -booth
+# Booth-encoded multipliers with Wallace trees, which took 130 ps off a sub-filter's products. State
+# machines keep the RTL's encoding and names, because the re-encoded ones found no partner in
+# sign-off's comparison with the RTL.
+export SYNTH_ARGS = -noabc -booth -nofsm
 export ABC_AREA = 0
 
 # Flat netlist, so that the constraints name leaf cells only

@@ -39,81 +39,6 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Give each SRAM a leaf buffer of its own on the register tree
-# Each SRAM clock pin loads 25 fF, as much as thirty flops, so a shared leaf would slow its registers.
-# The new BUFx12f stands beside the pins and is driven from the input of the nearest leaf buffer below
-# the SRAM's former net, with no clock gate between, so that the SRAM is clocked at the leaf level.
-set micron [$block getDbUnitsPerMicron]
-set added 0
-set macros [dict create]
-foreach {iterm root_name} $macro_clock_pins {
-  dict lappend macros [[$iterm getInst] getName] $iterm
-  dict set roots [[$iterm getInst] getName] $root_name
-}
-dict for {macro_name iterms} $macros {
-  set root_name [dict get $roots $macro_name]
-  set pin_box [[lindex $iterms 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  # Find the nearest leaf buffer below the former net
-  set nets [list [$block findNet $root_name]]
-  set best_driver ""
-  set best_distance 0
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set clocks_registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match "BUF*" [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-        set clocks_registers 1
-      }
-    }
-    if {!$clocks_registers || $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
-      continue
-    }
-    set location [$driver getLocation]
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$best_driver eq "" || $distance < $best_distance} {
-      set best_driver $driver
-      set best_distance $distance
-    }
-  }
-  if {$best_driver eq ""} {
-    error "no leaf buffer below $root_name clocks registers for $macro_name"
-  }
-
-  # Place the copy beside the pins, on the channel side of the macro
-  set trunk [[$best_driver findITerm A] getNet]
-  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$added"]
-  set leaf [odb::dbNet_create $block "clknet_macro_$added"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm $iterms {
-    $iterm connect $leaf
-  }
-  set macro_box [[lindex $iterms 0] getInst]
-  set macro_box [$macro_box getBBox]
-  set offset [expr {3 * $micron}]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set offset [expr {-$offset - [$buffer_master getWidth]}]
-  }
-  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s on %s from %s, %.1f um from the nearest leaf buffer %s" $macro_name [$buffer getName] \
-    [$trunk getName] [expr {double($best_distance) / $micron}] [$best_driver getName]]
-  incr added
-}
-global_connect
-repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Shorten the tree builder's delay chains
@@ -259,6 +184,120 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "Removed $removed delay buffers"
 detailed_placement
+
+# Give each SRAM a clock buffer of its own on the register tree
+# Each SRAM clock pin loads 25 fF, as much as thirty flops, so a shared leaf would slow its registers.
+# The SRAM is clocked 30 ps ahead of the earliest register that drives its inputs, because its 50 ps
+# hold time otherwise took two hold buffers an input at the fast corner, on nets that also carry
+# setup paths. The new BUFx12f stands beside the pins and is driven from the input of the tree buffer
+# below the SRAM's former net, with no clock gate between, whose arrival suits that target best.
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set added 0
+set macros [dict create]
+foreach {iterm root_name} $macro_clock_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+  dict set roots [[$iterm getInst] getName] $root_name
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set buffer_delay 45.0
+set lead 30.0
+dict for {macro_name iterms} $macros {
+  set root_name [dict get $roots $macro_name]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Find the earliest register that drives the SRAM
+  set data_pins [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"]
+  set earliest ""
+  foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+    if {![string match */CLK [get_full_name $start]]} {
+      continue
+    }
+    set arrival [pin_arrival $start]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "no register drives $macro_name"
+  }
+  set target [expr {$earliest - $lead - $buffer_delay}]
+
+  # Pick the tree buffer below the former net whose input arrives latest without passing the target
+  set nets [list [$block findNet $root_name]]
+  set best_driver ""
+  set best_arrival 0.0
+  set first_driver ""
+  set first_arrival 0.0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match "BUF*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+      set arrival [pin_arrival [get_pins [$inst getName]/A]]
+      if {$arrival eq ""} {
+        continue
+      }
+      if {$first_driver eq "" || $arrival < $first_arrival} {
+        set first_driver $inst
+        set first_arrival $arrival
+      }
+      if {$arrival <= $target && ($best_driver eq "" || $arrival > $best_arrival)} {
+        set best_driver $inst
+        set best_arrival $arrival
+      }
+    }
+  }
+  if {$best_driver eq ""} {
+    if {$first_driver eq ""} {
+      error "no tree buffer below $root_name for $macro_name"
+    }
+    set best_driver $first_driver
+    set best_arrival $first_arrival
+  }
+
+  # Place the copy beside the pins, on the channel side of the macro
+  set trunk [[$best_driver findITerm A] getNet]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$added"]
+  set leaf [odb::dbNet_create $block "clknet_macro_$added"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  set macro_box [[lindex $iterms 0] getInst]
+  set macro_box [$macro_box getBBox]
+  set offset [expr {3 * $micron}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set offset [expr {-$offset - [$buffer_master getWidth]}]
+  }
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s on %s from %s, input at %.0f ps for a target of %.0f, earliest driving register at %.0f" \
+    $macro_name [$buffer getName] [$trunk getName] $best_arrival $target $earliest]
+  incr added
+}
+global_connect
+repair_clock_nets
+detailed_placement
+set_propagated_clock [all_clocks]
+
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

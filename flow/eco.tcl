@@ -11,12 +11,18 @@ read_repair_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Time the extracted wires at both corners
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Time the routed wires with the sign-off extraction of each corner
+# The flow's own extraction in one session of both corners read 100 ps of setup slack more than
+# sign-off on the same wires, so repair works from sign-off's parasitics.
+read_spef -corner slow $build/eco_parasitics/SS.spef
+read_spef -corner fast $build/eco_parasitics/FF.spef
 report_worst_slack -max -digits 1
+report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded > $build/eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/eco_before.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 -format full_clock_expanded >> $build/eco_before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded >> $build/eco_before.rpt
 
 # Record each signal net's pins and their places, to find the nets that the ECO touches
 proc net_pins {} {
@@ -36,12 +42,17 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Repair hold, then setup, on the extracted wires, and legalize
+# Repair slew, setup and hold on the extracted wires, and legalize
+# Slew and capacitance keep a margin of 10%, because the new cells' wires are only estimated.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
 check_placement -verbose
 
@@ -76,11 +87,3 @@ if {![design_is_routed]} {
 }
 write_db $build/eco.odb
 
-# Time the extracted wires again
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/eco.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $build/eco.rpt

@@ -3,7 +3,7 @@
 set build $::env(FLOW_BUILD)
 set final $::env(FLOW_FINAL)
 file mkdir $final
-read_db $build/routed.odb
+read_db $::env(FLOW_FINAL_SOURCE)
 source flow/corner.tcl
 source flow/wires.tcl
 source flow/constraints.tcl

@@ -86,8 +86,8 @@ VIEW_CORNERS := ss tt ff
 .PHONY: final gds views
 
 final: $(FLOW_FINAL)/trenchet_beq.odb
-$(FLOW_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/routed.odb FORCE
-	$(STAGE) final $@ $(FLOW_BUILD)/routed.odb flow/final.tcl $(VIEWS) $(CONSTRAINTS)
+$(FLOW_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/eco.odb FORCE
+	FLOW_FINAL_SOURCE=$(FLOW_BUILD)/eco.odb $(STAGE) final $@ $(FLOW_BUILD)/eco.odb flow/final.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Layout stream-out with its check
 gds: $(FLOW_FINAL)/trenchet_beq.gds
@@ -102,10 +102,20 @@ $(FLOW_VIEWS)/trenchet_beq.spef: $(FLOW_FINAL)/trenchet_beq.odb FORCE
 $(FLOW_VIEWS)/trenchet_beq_%.lib: $(FLOW_VIEWS)/trenchet_beq.spef FORCE
 	FLOW_CORNER=$* FLOW_SCRIPT=flow/views_timing.tcl $(STAGE) views_$* $@ $(FLOW_BUILD)/views.key flow/views_timing.tcl flow/constraints.tcl $(CONSTRAINTS)
 
-# Timing ECO on the routed database
+# Timing ECO on sign-off's extraction of the routed database
+# The routed database goes through the final stage into a folder of its own, which sign-off extracts.
+ECO_FINAL := $(FLOW_BUILD)/prefinal
+$(ECO_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/routed.odb FORCE
+	FLOW_FINAL=$(ECO_FINAL) FLOW_FINAL_SOURCE=$(FLOW_BUILD)/routed.odb FLOW_SCRIPT=flow/final.tcl \
+	  $(STAGE) prefinal $@ $(FLOW_BUILD)/routed.odb flow/final.tcl $(VIEWS) $(CONSTRAINTS)
+
+$(FLOW_BUILD)/eco_parasitics/FF.spef: $(ECO_FINAL)/trenchet_beq.odb FORCE
+	flow/eco_parasitics $(FLOW_BUILD) $(ECO_FINAL)
+
 eco: $(FLOW_BUILD)/eco.odb
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/routed.odb FORCE
-	$(STAGE) eco $@ $(FLOW_BUILD)/route_detail.key flow/eco.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_parasitics/FF.spef FORCE
+	$(STAGE) eco $@ $(FLOW_BUILD)/route_detail.key $(FLOW_BUILD)/eco_parasitics/key flow/eco.tcl flow/corners.tcl \
+	  flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Layout picture of a database, cells coloured by unit, without fill and taps
 PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb

@@ -24,7 +24,9 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/route_global_before.rpt
 
 # Repair slew and capacitance from the routed wires, then route what moved
-repair_design
+# Keep 10% of margin on both, because detailed routing lengthens the wires. Sign-off found 347 pins
+# over the slew limit when this repair had none.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_design.rpt
@@ -44,7 +46,7 @@ global_route -end_incremental -congestion_report_file $build/congestion_timing.r
 # can end up driving a long wire to an SRAM pin. Setup repair here removes no buffer, to keep the
 # hold fixes.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement

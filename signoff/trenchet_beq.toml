@@ -2,10 +2,14 @@ include = "signoff/trenchet_beq.limits.toml"
 design = "design.json"
 patience = 4
 
+# The timing ECO reads the parasitics of the database before it, built in a folder of its own
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/final/trenchet_beq.odb"
-gds = "build/final/trenchet_beq.gds"
+odb = "$final/trenchet_beq.odb"
+gds = "$final/trenchet_beq.gds"
 
 # Port budgets in the mode where a port carries no data. The chain ends in the functional mode and the
 # data ports in the shift mode keep their own mode's budgets, so that every port stays timed.
