@@ -13,6 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 IDLE_LIMIT_PCT = 15.0
+MIN_ANNOTATED_PCT = 99.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 THREADS = max(2, int(os.environ.get("CHECK_THREADS", "4")))
 STARTED = time.monotonic()
@@ -127,17 +128,19 @@ def vcd_span(vcd):
 def annotate_pins(vcd, nets, scope, out):
     # Give every instance pin on a dumped net the net's id
     # OpenSTA annotates pins and ports only, and the dump holds the netlist's nets, so each scalar net
-    # gets its pins as aliases in scopes named after the instances.
+    # gets its pins as aliases in scopes named after the instances. OpenDB escapes the brackets in net
+    # and instance names (x\[3\]) and Verilator dumps them plain, so nets are matched unescaped. The
+    # scopes keep OpenDB's escaped instance names, which OpenSTA finds as well as the plain form.
     pins = {}
     with open(nets) as lines:
         for line in lines:
             words = line.split()
             if len(words) > 1:
-                pins[words[0]] = words[1:]
+                pins[words[0].replace("\\[", "[").replace("\\]", "]")] = words[1:]
     header = []
     path = []
     aliases = {}
-    nets_found = 0
+    found = set()
     with open(vcd, "rb") as source:
         while True:
             raw = source.readline()
@@ -160,7 +163,7 @@ def annotate_pins(vcd, nets, scope, out):
                 if depth > len(scope):
                     continue
             elif words[:1] == ["$var"] and path == scope and words[2] == "1" and words[4] in pins:
-                nets_found += 1
+                found.add(words[4])
                 for pin in pins[words[4]]:
                     instance, name = pin.rsplit("/", 1)
                     aliases.setdefault(instance, []).append((name, words[3]))
@@ -172,7 +175,8 @@ def annotate_pins(vcd, nets, scope, out):
         with open(out, "wb") as target:
             target.write("".join(header).encode())
             shutil.copyfileobj(source, target, 1 << 24)
-    return nets_found, sum(len(entries) for entries in aliases.values())
+    missing = sorted(net for net in pins if net not in found)
+    return len(found), sum(len(entries) for entries in aliases.values()), missing, sum(len(pins[net]) for net in missing)
 
 
 def standard_cell_power(text):
@@ -274,6 +278,7 @@ def main():
 
     # Dump each window
     pinned = {}
+    unmatched = {}
     for window, (start, end) in bounds.items():
         vcd = build / f"{window}.vcd"
         if window in given:
@@ -308,6 +313,10 @@ def main():
         if counted is None or counted[0] == 0:
             fail(f"the {window} dump holds no net of the netlist under power_replay.dut")
         say(f"{window} dump: {counted[0]} nets, {counted[1]} pins, {pinned[window].stat().st_size / 1e6:.0f} MB")
+        unmatched[window] = counted[3]
+        if counted[2]:
+            say(f"{window} dump: {len(counted[2])} nets with {counted[3]} pins of the netlist are not scalars in the "
+                f"dump, so their pins take propagated activity, for example {' '.join(counted[2][:8])}")
 
     # Measure both windows side by side
     say("measuring both windows with OpenSTA at TT")
@@ -338,13 +347,17 @@ def main():
             print("\n".join(text.splitlines()[-15:]))
             fail(f"no power report for the {window} window, see {build / f'{window}_power.log'}")
         pins_annotated = int(annotated.group(1))
-        share = 100.0 * pins_annotated / max(1, pins_annotated + int(unannotated.group(1)))
-        if share < 90.0:
-            fail(f"only {pins_annotated} pins ({share:.0f}%) take their activity from the {window} dump")
+        pins_left = int(unannotated.group(1))
+        share = 100.0 * pins_annotated / max(1, pins_annotated + pins_left)
         power[window] = measured
         tree_cells = int(tree.group(1))
         say(f"{window} window {measured[0] * 1e3:.3f} mW of standard cells, {pins_annotated} pins annotated "
-            f"({share:.0f}%)")
+            f"({share:.1f}%), {pins_left} not")
+        if pins_left > unmatched[window]:
+            say(f"{window} window: OpenSTA found no pin for {pins_left - unmatched[window]} of the aliases")
+        if share < MIN_ANNOTATED_PCT:
+            fail(f"only {pins_annotated} pins ({share:.1f}%) take their activity from the {window} dump, "
+                 f"limit {MIN_ANNOTATED_PCT:.0f}%")
 
     # Judge
     if power["load"][0] <= 0:
