@@ -294,6 +294,9 @@ dict for {macro_name iterms} $macros {
   incr added
 }
 global_connect
+
+# Estimate the wires again before the clock-net repair, which stops on the stale estimate (EST-0104)
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 set_propagated_clock [all_clocks]
