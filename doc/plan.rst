@@ -873,10 +873,16 @@ store that it loads and writes back.
 
 Signals route on M1 to M7. The supply grid has the M1 and M2 cell rails (0.018 um at a pitch of
 0.54 um) and M9 straps (0.8 um wide, a VDD and VSS pair every 5.0 um) over the whole core, joined by
-via stacks two cuts wide. One strap pair is centred on the RLS column, so that every macro has a VDD
-and a VSS strap over it. M8 straps of the same size run only over the macros, joined to their M4
-supply pins and to M9. Over the rows an M8 strap would cover rails of both nets and cut off the via
-stacks of the other net, so it is not used there. The M9 straps are the block's supply pins.
+via stacks two cuts wide with the cuts 114 nm apart. The tool's default arrays put V6 cuts 34 nm
+apart, where the rules ask for 45 nm, and V8 cuts need 57 nm. One strap pair is centred on the RLS
+column, so that every macro has a VDD and a VSS strap over it.
+
+Over each macro, M7 straps 0.288 um wide (a VDD and VSS pair every 3.0 um) cross the macro's M4
+supply bars, and M8 straps as wide as the M9 ones cross the M7 straps and meet M9. The M4 bars run
+parallel to M8, so only upright straps reach every bar, and a stack from M4 straight to M9 would
+leave pads on M5 to M7 wider than their 640 nm maximum. Over the rows an M8 strap would cover rails
+of both nets and cut off the via stacks of the other net, so it is not used there. The M9 straps are
+the block's supply pins.
 
 The static drop limit is 2% of the supply on each rail. The block is one level, so the whole budget
 is its own. The macros draw 10 mW from the five large macros (2 mW each) and 3 mW from the three
@@ -897,13 +903,17 @@ The clock-tree stage builds both trees in these steps:
    of their own and balances every register against it with long delay chains.
 #. The tree builder runs with an LVT BUFx12f root, BUFx4, BUFx6f and BUFx8 below, sink clustering and
    no dummy loads. Clock wires are estimated on M5 (19 ohm/um), where the trunks run.
-#. Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest its pins driven from
-   that buffer's input. An SRAM clock pin loads 25 fF, as much as about thirty flops, so it is not
-   hung on an existing leaf.
 #. The delay chains that the builder adds to balance gated against ungated branches are shortened
    until the registers below each chain lie within 20 ps of the mean of the registers that no chain
    feeds. Without this step the ungated registers, the port registers among them, were clocked about
    200 ps after the acquisition unit's.
+#. Each SRAM gets a BUFx12f of its own beside its pins, driven from the input of the tree buffer
+   below its former net whose arrival lets the SRAM be clocked 30 ps ahead of the earliest register
+   that drives its inputs (45 ps allowed for the new buffer and its wire). An SRAM clock pin loads
+   25 fF, as much as about thirty flops, so it is not hung on an existing leaf. The SRAM's hold time
+   is 50 ps at every corner. In run r10 the tap store's SRAMs hung on a leaf of the register tree and
+   were clocked 184 ps after ``tap_store.check_q`` at FF, and the hold buffers on ``check_q`` then
+   set the worst setup path at SS.
 #. The constraints are read again with ``::clock_tree_built`` set, so that the port budgets count
    from the mean register arrival, and setup and then hold (15 ps margin) are repaired at the slow
    and the fast corner together.
