@@ -41,6 +41,11 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+set block [ord::get_db_block]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
 
 # Repair slew, setup and hold on the extracted wires, and legalize
 # Slew and capacitance keep a margin of 10%, because the new cells' wires are only estimated.
@@ -69,6 +74,50 @@ dict for {name places} $after {
   }
 }
 puts "ECO touched $touched nets"
+
+# Take the wires off the nets of every cell within 3 um of a new or moved one
+# The router stopped with DRT-1231 on a pin of an untouched net that had no access point left between
+# a new cell and the old wires around it (run r11).
+set micron [$block getDbUnitsPerMicron]
+set bucket_size [expr {3 * $micron}]
+set buckets [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend buckets "[expr {$x / $bucket_size}],[expr {$y / $bucket_size}]" $inst
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set cleared 0
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $bucket_size}]
+  set row [expr {$y / $bucket_size}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach neighbour [dict get $buckets $key] {
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+          }
+        }
+      }
+    }
+  }
+}
+puts "[llength $changed] cells are new or moved; took the wires off $cleared more nets beside them"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
 
