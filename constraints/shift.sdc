@@ -16,6 +16,12 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# Reset bypass
+# scan_mode takes each reset straight from its port, so in this mode the ports reach ctl_in_ready and
+# ctl_out_valid through the bypass without a register. Allow the outputs' own 1,100 ps budget on top
+# of the reset bound, since a max delay to an output port counts the output delay as well.
+set_max_delay -ignore_clock_latency 1988 -from [get_ports {core_rst_n fab_rst_n}] -to [get_ports {ctl_in_ready ctl_out_valid}]
+
 # Scan chains
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
