@@ -103,7 +103,7 @@ Sign-off
 --------
 
 The whole run judged the routed database before the ECO (``-D final=build/flow/run3/prefinal``,
-8 jobs). It passed 22 checks, drc, lvs and routing among them, read OPEN on electrical and failed::
+8 jobs). It passed 23 checks, drc, lvs and routing among them, read OPEN on electrical and rtl, and ended SIGNOFF FAIL on::
 
    fail output_setup/shift/SS: -0.48302 ns, fab_rst_n to ctl_in_ready
    fail setup/func/SS: -0.086725 ns, input_stage.sample[41]$_DFF_P_/QN to
@@ -116,8 +116,7 @@ The whole run judged the routed database before the ECO (``-D final=build/flow/r
 In shift mode ``scan_mode`` takes the resets straight from their ports, which now reach the
 handshake outputs through the bypass only, so ``constraints/shift.sdc`` bounds that path as the
 common constraints did before. The rows were renewed from these findings, and ``signoff run --only
-slack,clocks,ir,electrical`` then read OPEN on all four. The rtl check was still running when the
-record was written.
+slack,clocks,ir,electrical`` then read OPEN on all four.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ changes that run r10's misses called for (`runs/r11_second_pass.rst`). Detailed 
 violation. The timing ECO on sign-off's extraction repaired setup from -86.7 to -38.5 ps and hold
 to +8.0 ps, but its routing had not finished when the whole sign-off run had to start, so that run
 judged the routed database before the ECO (`signoff run ... -D final=build/flow/run3/prefinal`).
-The whole run passed 22 checks (drc, lvs, routing, crossings, equiv, gatesim and mutants among them) and read OPEN on electrical. It failed slack, clocks and ir, on rows that the run's own findings then renewed, and a `signoff run --only slack,clocks,ir,electrical` with those rows and the shift-mode reset bound in `constraints/shift.sdc` reads OPEN on all four. Its rtl check was still running when this commit was made.
+The whole run passed 23 checks (drc, lvs, routing, crossings, equiv, gatesim and mutants among them) and read OPEN on electrical and rtl. It failed slack, clocks and ir, on rows that the run's own findings then renewed, and a `signoff run --only slack,clocks,ir,electrical` with those rows and the shift-mode reset bound in `constraints/shift.sdc` reads OPEN on all four.
 The figures below come from commit 3c055b6, built with `FLOW_THREADS=8`, unless a row names run r10.
 
 | Target | Required | Measured | Source |
