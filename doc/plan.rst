@@ -723,11 +723,14 @@ the datapath registers behind them have no enable multiplexer. The synchronized 
 is ORed into every gate enable. Without it a reset during a gap in the stream would never reach the
 datapath registers, which would keep the old burst's state and could fire a stale write-back later.
 
-The samples reach the acquisition unit through an AND with a window that opens when the sequencer
-loads a descriptor and stays open while RLS is busy. The Stokes products are combinational ahead
-of their registers, so between bursts they would otherwise follow the stream, which cost about
-1.1 mW of the idle window in run r10. The window comes from registers, because an AND with the
-start itself cost 150 ps on the product paths at placement.
+The acquisition unit reads its own copy of the sample port, 64 flops in the input stage that load
+only while the acquisition window is open. The window opens in the cycle in which the sequencer
+loads a descriptor, one cycle ahead of the first sample that it passes, and stays open while RLS is
+busy. Between bursts the copy holds, so the combinational Stokes products ahead of their registers
+stay still. Left to follow the stream, they cost about 1.1 mW of the idle window in run r10. An AND
+of the shared sample register with the window held the products still too (run r11), but it lay on
+the product paths, which missed setup by 86.7 ps at SS, and loaded the shared register with every
+unit's inputs.
 
 Resets
 ------

@@ -8,7 +8,9 @@ module beq_input_stage #(
   input  logic                    scan_en,
   input  logic                    smp_valid,
   input  logic [63:0]             smp_data,
+  input  logic                    acquire_open,
   output logic [63:0]             sample,
+  output logic [63:0]             acquire_sample,
   output logic [VALID_COPIES-1:0] valid,
   output logic [31:0]             count
 );
@@ -16,11 +18,21 @@ module beq_input_stage #(
   logic                    count_clk;
   logic [31:0]             count_q;
   logic [63:0]             sample_q;
+  logic [63:0]             acquire_q;
   logic [VALID_COPIES-1:0] valid_q;
 
   // Capture the port every cycle
   always_ff @(posedge clk) begin
     sample_q <= smp_data;
+  end
+
+  // Copy the port for the acquisition while its window is open
+  // The copy holds between bursts, so that the Stokes products do not follow the sample stream. It has its
+  // own flops, so that no gate of the window sits on the product paths and the products load only this copy.
+  always_ff @(posedge clk) begin
+    if (acquire_open) begin
+      acquire_q <= smp_data;
+    end
   end
 
   // Register one valid copy per enable branch
@@ -65,6 +77,7 @@ module beq_input_stage #(
   end
 
   assign sample = sample_q;
+  assign acquire_sample = acquire_q;
   assign valid = valid_q;
   assign count = count_q;
 

@@ -166,7 +166,7 @@ module beq_sequencer
   end
 
   assign burst_start = valid & input_active_q & (input_phase_q == 6'd0);
-  assign burst_window = input_active_q;
+  assign burst_window = input_load | input_active_q;
   assign burst_lambda = input_lambda_q;
   assign warm_request = valid & input_active_q & (input_phase_q == 6'(WARM_PHASE));
   assign warm_wanted = input_warm_q;

@@ -80,20 +80,24 @@ module trenchet_beq
   localparam int VALID_CONTROL = 4;
 
   logic [63:0] sample;
+  logic [63:0] acquire_sample;
+  logic        acquire_open;
   logic [4:0]  valid;
   logic [31:0] count;
 
   beq_input_stage #(
     .VALID_COPIES (5)
   ) input_stage (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .scan_en   (scan_en),
-    .smp_valid (smp_valid),
-    .smp_data  (smp_data),
-    .sample    (sample),
-    .valid     (valid),
-    .count     (count)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .acquire_open   (acquire_open),
+    .sample         (sample),
+    .acquire_sample (acquire_sample),
+    .valid          (valid),
+    .count          (count)
   );
 
   // Unit clock gates
@@ -333,12 +337,9 @@ module trenchet_beq
   logic                        acquire_busy;
   logic [WORKING_SET_BITS-1:0] working_set;
 
-  // Hold the acquisition operands at 0 outside a burst's start and RLS, so that the Stokes products
-  // do not follow the sample stream between bursts. The window opens at the descriptor's load, ahead
-  // of the start, and comes from registers, because the start itself is too late for the products.
-  logic [63:0] acquire_sample;
-
-  assign acquire_sample = sample & {64{burst_window | acquire_busy}};
+  // Open the acquisition copy from the descriptor's load to the end of RLS
+  // The window is taken one cycle ahead of the samples that it passes, so it opens at the load.
+  assign acquire_open = burst_window | acquire_busy;
 
   beq_acquire acquire (
     .clk         (unit_clk[UNIT_ACQUIRE]),
