@@ -14,6 +14,19 @@ proc yosys {args} {
       }
       stock_yosys abc {*}$args
     }
+
+    # Map the register arrays to flops ahead of the coarse passes
+    # In synth's memory step, opt_mem_widen joins the words of an array written in one loop into one
+    # wide word, so the flops of total_re[1] came out as total_re[0][21..41] and found no partner in
+    # sign-off's RTL read. The design infers no RAM, as its SRAMs are instantiated.
+    proc ::synth {args} {
+      if {[lsearch -exact $args :fine] >= 0} {
+        stock_yosys proc
+        stock_yosys memory_collect
+        stock_yosys memory_map
+      }
+      stock_yosys synth {*}$args
+    }
   }
   return $result
 }
