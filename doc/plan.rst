@@ -792,7 +792,9 @@ Modes
 
 The RTL ties ``scan_out`` to 0, and the flow swaps every flop for its scan equivalent and stitches
 the chains by location. The ASAP7 scan flop has only an inverted output, so the data inverts along a
-chain. A chain never ends on the first stage of a synchronizer.
+chain. A chain never ends on the first stage of a synchronizer. Its last flop drives a port, so it
+counts among the port registers whose clock arrivals must stay within the port skew limit. The
+chain therefore ends on a flop without a clock gate where one lies among the last 200 of its order.
 
 
 Floorplan and clocking

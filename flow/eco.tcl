@@ -44,7 +44,7 @@ set before [net_pins]
 set block [ord::get_db_block]
 set places_before [dict create]
 foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [$inst getLocation]
+  dict set places_before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
 
 # Repair slew, setup and hold on the extracted wires, and legalize
@@ -58,7 +58,23 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Legalize only the new and resized cells
+# Held in place, the cells that the repair left alone keep their wires and their pins' access.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "held [llength $held] cells for legalization"
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, then route those nets again
@@ -75,53 +91,9 @@ dict for {name places} $after {
 }
 puts "ECO touched $touched nets"
 
-# Take the wires off the nets of every cell within 3 um of a new or moved one
-# The router stopped with DRT-1231 on a pin of an untouched net that had no access point left between
-# a new cell and the old wires around it (run r11).
-set micron [$block getDbUnitsPerMicron]
-set bucket_size [expr {3 * $micron}]
-set buckets [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend buckets "[expr {$x / $bucket_size}],[expr {$y / $bucket_size}]" $inst
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set cleared 0
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $bucket_size}]
-  set row [expr {$y / $bucket_size}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-      if {![dict exists $buckets $key]} {
-        continue
-      }
-      foreach neighbour [dict get $buckets $key] {
-        foreach iterm [$neighbour getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-          }
-        }
-      }
-    }
-  }
-}
-puts "[llength $changed] cells are new or moved; took the wires off $cleared more nets beside them"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
 
-# Fill the rows again and check
+# Fill the rows ahead of the router, as in the main route
 set fill_cells {}
 foreach vt {L R SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -131,8 +103,4 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-write_db $build/eco.odb
-
+write_db $build/eco_placed.odb

@@ -85,9 +85,13 @@ VIEW_CORNERS := ss tt ff
 
 .PHONY: final gds views
 
+# FLOW_ECO=0 takes the routed database without the timing ECO, for a run whose ECO is open.
+FLOW_ECO ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(FLOW_ECO)),$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco.odb)
+
 final: $(FLOW_FINAL)/trenchet_beq.odb
-$(FLOW_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/eco.odb FORCE
-	FLOW_FINAL_SOURCE=$(FLOW_BUILD)/eco.odb $(STAGE) final $@ $(FLOW_BUILD)/eco.odb flow/final.tcl $(VIEWS) $(CONSTRAINTS)
+$(FLOW_FINAL)/trenchet_beq.odb: $(FINAL_SOURCE) FORCE
+	FLOW_FINAL_SOURCE=$(FINAL_SOURCE) $(STAGE) final $@ $(FINAL_SOURCE) flow/final.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Layout stream-out with its check
 gds: $(FLOW_FINAL)/trenchet_beq.gds
@@ -112,10 +116,14 @@ $(ECO_FINAL)/trenchet_beq.odb: $(FLOW_BUILD)/routed.odb FORCE
 $(FLOW_BUILD)/eco_parasitics/FF.spef: $(ECO_FINAL)/trenchet_beq.odb FORCE
 	flow/eco_parasitics $(FLOW_BUILD) $(ECO_FINAL)
 
-eco: $(FLOW_BUILD)/eco.odb
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_parasitics/FF.spef FORCE
+$(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/eco_parasitics/FF.spef FORCE
 	$(STAGE) eco $@ $(FLOW_BUILD)/route_detail.key $(FLOW_BUILD)/eco_parasitics/key flow/eco.tcl flow/corners.tcl \
 	  flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+
+# ECO routing, tried again where the router finds a pin without access
+eco: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_placed.odb FORCE
+	flow/eco_route $(FLOW_BUILD)
 
 # Layout picture of a database, cells coloured by unit, without fill and taps
 PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb

@@ -42,12 +42,23 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 # and cut off the other net's via stacks to M9. The M4 bars run parallel to M8, so only the
 # upright M7 straps reach every bar. Keep M7 at 288 nm, since the via pads that a wider strap
 # leaves on M5 to M7 break the 640 nm maximum width.
-define_pdn_grid -macro -cells [lsort -unique $macro_names] -halo {2 2 2 2} -voltage_domains CORE -name sram
+define_pdn_grid -macro -cells [lsort -unique [lsearch -all -inline -not $macro_names fakeregfile_32x46]] \
+  -halo {2 2 2 2} -voltage_domains CORE -name sram
 add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 1.212 -pitch 3.0 -offset 0.5 -snap_to_grid
 add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 0.8 -pitch 5.0 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+# Give the RLS register files twice the straps
+# Each draws as much current as the 128x64 SRAM on under a third of its area, and at the SRAMs'
+# pitch its supply dropped 2.12% at SS (run r11).
+define_pdn_grid -macro -cells fakeregfile_32x46 -halo {2 2 2 2} -voltage_domains CORE -name regfile
+add_pdn_stripe -grid regfile -layer M7 -width 0.288 -spacing 0.462 -pitch 1.5 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid regfile -layer M8 -width 0.8 -spacing 0.8 -pitch 3.2 -offset 1.0
+add_pdn_connect -grid regfile -layers {M4 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfile -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfile -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

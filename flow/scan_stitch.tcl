@@ -33,6 +33,31 @@ proc clock_port {net} {
   return ""
 }
 
+# Tell whether a clock gate lies between a flop and its clock port
+proc clock_gated {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Sort the scan flops by clock domain
 set domains [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
@@ -50,6 +75,8 @@ puts "Scan flops: [llength [dict get $domains core_clk]] on core_clk, [llength [
 
 # Order one chain as a loop that starts and ends at the south edge: up the west half, down the east half.
 # A synchronizer's first stage never ends a chain, because its output would then reach a port untimed.
+# The chain ends on a flop without a clock gate where one is near the end, because the last flop counts
+# among the port registers, and a gated one was clocked 60 ps ahead of their mean (run r11).
 proc chain_order {flops} {
   set by_x [lsort -integer -index 0 $flops]
   set half [expr {[llength $by_x] / 2}]
@@ -59,9 +86,20 @@ proc chain_order {flops} {
   foreach flop [concat $up $down] {
     lappend order [lindex $flop 2]
   }
-  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-    if {![string match *sync_first* [[lindex $order $index] getName]]} {
+  set index ""
+  set length [llength $order]
+  for {set candidate [expr {$length - 1}]} {$candidate > 0 && $candidate >= $length - 200} {incr candidate -1} {
+    set flop [lindex $order $candidate]
+    if {![string match *sync_first* [$flop getName]] && ![clock_gated [[$flop findITerm CLK] getNet]]} {
+      set index $candidate
       break
+    }
+  }
+  if {$index eq ""} {
+    for {set index [expr {$length - 1}]} {$index > 0} {incr index -1} {
+      if {![string match *sync_first* [[lindex $order $index] getName]]} {
+        break
+      }
     }
   }
   set last [lindex $order end]
@@ -146,7 +184,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last [expr {($chain + 1) * $count / 16 - 1}]
   set order [chain_order [lrange $core_flops $first $last]]
   stitch $block $order $chain
-  puts "  chain $chain core_clk [llength $order] flops, ends on [[lindex $order end] getName]"
+  set end [lindex $order end]
+  puts "  chain $chain core_clk [llength $order] flops, ends on [$end getName], gated [clock_gated [[$end findITerm CLK] getNet]]"
 }
 
 # Put every fabric flop on chain 16

@@ -1,0 +1,47 @@
+# ECO detailed routing
+
+set build $::env(FLOW_BUILD)
+read_db $build/eco_placed.odb
+
+# Take the wires off the cells whose pins an earlier try found without access
+# The router can stop with DRT-1231 on a pin of a net that the ECO left alone, where a new cell and
+# the old wires around it leave no access point. Routed again from their guides, such nets pass.
+set block [ord::get_db_block]
+set pins_file $build/eco_route_pins.txt
+if {[file exists $pins_file]} {
+  set channel [open $pins_file]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  set cleared 0
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts "took the wires off $cleared nets at [llength $pins] pins"
+}
+
+# Route the cleared nets along their guides
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/eco_drc.rpt -save_guide_updates -verbose 1
+check_antennas -report_file $build/eco_antenna.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+write_db $build/eco.odb
