@@ -155,7 +155,8 @@ FLOORPLAN_FLOWS = [
       "route.mk": "export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER ?= M9\n"},
      "M9 as the top routing layer through a Make variable", "gives M9 as the top routing layer"),
     ({"route_global.tcl": "global_route -allow_congestion\n", "route_detail.tcl": "detailed_route\n",
-      "eco.tcl": "detailed_route\n"}, "routing stages with no top layer set", "sets no top routing layer"),
+      "eco.tcl": "global_route -end_incremental\n", "eco_route.tcl": "detailed_route\n"},
+     "routing stages with no top layer set", "sets no top routing layer"),
 ]
 
 
@@ -409,6 +410,23 @@ def idle_power_cases(build, power_db):
     early.write_text("$timescale 1ps $end\n$scope module power_replay $end\n$scope module dut $end\n"
                      "$var wire 1 ! core_clk $end\n$upscope $end\n$upscope $end\n$enddefinitions $end\n"
                      "#0\n0!\n#1000000\n1!\n")
+
+    # Write an idle dump that names every net as OpenDB does (x\[3\]), so that no bracketed net matches
+    # Its bounds and nets come from one run of the check, cut short by a swapped window.
+    print("selftest: running the workload for the bounds of the idle window")
+    _, lines = run(check + [power_db] + shared + ["--idle-window", "idle_end_ns", "idle_start_ns"],
+                   build / "power_bounds.log")
+    figures = dict(line.split()[-2:] for line in lines if " FIGURE idle_" in line)
+    nets = build / "power" / "nets.txt"
+    escaped = None
+    if "idle_start_ns" in figures and "idle_end_ns" in figures and nets.is_file():
+        escaped = build / "power_escaped.vcd"
+        names = [line.split()[0] for line in nets.read_text().splitlines() if line.strip()]
+        start, end = (round(float(figures[name]) * 1000) for name in ("idle_start_ns", "idle_end_ns"))
+        escaped.write_text("$timescale 1ps $end\n$scope module power_replay $end\n$scope module dut $end\n"
+                           + "".join(f"$var wire 1 n{index} {name} $end\n" for index, name in enumerate(names))
+                           + f"$upscope $end\n$upscope $end\n$enddefinitions $end\n#{start}\n"
+                           + "".join(f"0n{index}\n" for index in range(len(names))) + f"#{end}\n")
     cases += [
         ("idle-power, full-load window taken as idle", "FAIL",
          check + [power_db] + shared + ["--idle-window", "load_start_ns", "load_end_ns"], None,
@@ -421,6 +439,9 @@ def idle_power_cases(build, power_db):
          "printed no idle_stop_ns"),
         ("idle-power, a dump without the idle window", "FAIL",
          check + [power_db] + shared + ["--vcd", f"idle={early}"], None, "not the idle window"),
+        ("idle-power, a dump with escaped brackets in its net names", "FAIL",
+         check + [power_db] + shared + ["--vcd", f"idle={escaped}" if escaped else None], None,
+         "take their activity from the idle dump"),
     ]
     return cases
 
