@@ -93,7 +93,10 @@ rtl, and ended SIGNOFF FAIL on these items::
    fail pending/slew/func/SS: nothing fails under the pending row
 
 The drop and the data slew now pass, so their rows went. With the rows renewed, ``signoff run
---only slack,clocks,ir,electrical`` read PASS on ir and electrical and OPEN on slack and clocks. The setup miss is a register-read path, in
+--only slack,clocks,ir,electrical`` read PASS on ir and electrical and OPEN on slack and clocks. A second whole run with the renewed rows
+(``signoff run signoff/trenchet_beq.toml -j 8 --record``, 26 minutes) ended::
+
+   SIGNOFF OPEN trenchet_beq (not signed off): 25 passed; open: rtl, slack, clocks The setup miss is a register-read path, in
 which the decoded address of ``parser.header_q`` reaches the read multiplexer through three small
 buffers with slews up to 199 ps. The port skew comes from the start of a chain, whose first flop
 captures ``scan_in[13]`` and is clocked 65 ps after the port registers' mean, while only the chain

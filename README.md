@@ -17,8 +17,8 @@ timing ECO's routing ended with no violation, and `make signoff` reached GDS thr
 ran the whole sign-off on it. That run passed 23 checks (drc, lvs, routing, crossings, equiv,
 gatesim, mutants, coverage and power among them), read OPEN on rtl, and failed slack, clocks, ir and
 electrical. The last two failed only on rows that had nothing left to fail under them, and slack and
-clocks on items that now stand in `signoff/pending`. With the rows renewed, `signoff run --only
-slack,clocks,ir,electrical` reads OPEN. The figures below come from commit 89a9d98 (flow and RTL of
+clocks on items that now stand in `signoff/pending`. With the rows renewed, a second whole run reads
+SIGNOFF OPEN: 25 passed, open on rtl, slack and clocks. The figures below come from commit 89a9d98 (flow and RTL of
 run r12), built with `FLOW_THREADS=8`.
 
 | Target | Required | Measured | Source |
