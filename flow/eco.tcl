@@ -16,9 +16,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Time the routed wires with the sign-off extraction of each corner
 # The flow's own extraction in one session of both corners read 100 ps of setup slack more than
 # sign-off on the same wires, so repair works from sign-off's parasitics.
-foreach {corner name} {slow SS typ TT fast FF} {
-  read_spef -corner $corner $parasitics/$name.spef
+proc read_signoff_parasitics {parasitics} {
+  foreach {corner name} {slow SS typ TT fast FF} {
+    read_spef -corner $corner $parasitics/$name.spef
+  }
 }
+read_signoff_parasitics $parasitics
 proc report_corner_slack {stage} {
   foreach corner {slow typ fast} {
     set slacks {}
@@ -115,14 +118,23 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_violators == 0 && $cap_violat
 }
 
 # Repair slew, setup and hold on the extracted wires at every corner
-# Slew and capacitance keep a margin of 10%, because the new cells' wires are only estimated.
+# Slew and capacitance keep a margin of 10% and setup one of 15 ps, because the new cells' wires are
+# only estimated; the routed result is timed again on a fresh extraction by the next round.
 remove_fillers
 global_route -start_incremental
+# The placement estimate goes under sign-off's parasitics, so that a net that a repair changes is
+# estimated from its placement again. Without a source the resizer fell back to wire load models
+# (EST-0027), and in run r13 a new buffer's wire came out 126 ps slower at sign-off than the round had
+# timed it. Estimated at the start of the round, ahead of the reports and the filler removal, the
+# first repair stopped with EST-0104.
+estimate_parasitics -placement
+read_signoff_parasitics $parasitics
+report_corner_slack "on sign-off's parasitics over the placement estimate"
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 15 -skip_buffer_removal
 report_corner_slack "after repair, new wires estimated"
 
 # Size up the clock drivers found above

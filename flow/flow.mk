@@ -85,9 +85,9 @@ VIEW_CORNERS := ss tt ff
 
 .PHONY: final gds views
 
-# FLOW_ECO names the last ECO round that the final database takes: 0 for the routed database, 1 for
-# the first round alone, for a run whose later round is open.
-FLOW_ECO ?= 2
+# FLOW_ECO names the last ECO round that the final database takes: 0 for the routed database, 1 or 2
+# for a run whose later rounds are open. A round that finds nothing to repair passes its database on.
+FLOW_ECO ?= 3
 FINAL_SOURCE := $(if $(filter 0,$(FLOW_ECO)),$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco$(FLOW_ECO).odb)
 
 final: $(FLOW_FINAL)/trenchet_beq.odb
@@ -139,14 +139,14 @@ $(VIEWS_PARASITICS)/key: $(FLOW_FINAL)/trenchet_beq.odb FORCE
 # Timing model of one corner, in a session of its own
 $(FLOW_VIEWS)/trenchet_beq_%.lib: $(VIEWS_PARASITICS)/key FORCE
 	FLOW_CORNER=$* FLOW_SCRIPT=flow/views_timing.tcl $(STAGE) views_$* $@ $(VIEWS_PARASITICS)/key \
-	  flow/views_timing.tcl flow/constraints.tcl $(CONSTRAINTS)
+	  flow/views_timing.tcl flow/views_libraries.tcl flow/constraints.tcl $(CONSTRAINTS)
 
 # Stand-alone constraints of one mode and corner, such as trenchet_beq_func_ss.sdc
 $(FLOW_VIEWS)/trenchet_beq_%.sdc: $(VIEWS_PARASITICS)/key FORCE
 	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_SCRIPT=flow/handoff_sdc.tcl \
-	  $(STAGE) views_$* $@ $(VIEWS_PARASITICS)/key flow/handoff_sdc.tcl flow/constraints.tcl $(CONSTRAINTS)
+	  $(STAGE) views_$* $@ $(VIEWS_PARASITICS)/key flow/handoff_sdc.tcl flow/views_libraries.tcl flow/constraints.tcl $(CONSTRAINTS)
 
-# Timing ECO on sign-off's extraction of the routed database, in two rounds
+# Timing ECO on sign-off's extraction of the routed database, in up to three rounds
 # Each round goes through the final stage into a folder of its own, which sign-off extracts. The second
 # round times the first one's routed result on a fresh extraction, and passes it on unchanged where it
 # is clean.
@@ -169,8 +169,9 @@ $(FLOW_BUILD)/eco$(1).odb: $(FLOW_BUILD)/eco$(1)_placed.odb FORCE
 endef
 $(eval $(call eco_round,1,$(FLOW_BUILD)/routed.odb))
 $(eval $(call eco_round,2,$(FLOW_BUILD)/eco1.odb))
+$(eval $(call eco_round,3,$(FLOW_BUILD)/eco2.odb))
 
-eco: $(FLOW_BUILD)/eco2.odb
+eco: $(FLOW_BUILD)/eco$(FLOW_ECO).odb
 
 # Layout picture of a database, cells coloured by unit, without fill and taps
 PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb

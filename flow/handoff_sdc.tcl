@@ -9,18 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $final/trenchet_beq.odb
 
 # Read this corner's cells and the SRAMs' typical view
-set process [string toupper $corner]
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach name {fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeram7_64x256} {
-  read_liberty $platform/lib/NLDM/$name.lib
-}
+source flow/views_libraries.tcl
 
 # Time sign-off's parasitics with the mode's own constraints, read in sign-off's order
 # The constraints pick the register that the port delays count from while they are read, so another
