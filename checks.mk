@@ -82,6 +82,14 @@ check-selftest:
 	  $(if $(wildcard $(POWER_DB)),--power-db $(POWER_DB)) $(if $(wildcard $(CLOCK_DB)),--clock-db $(CLOCK_DB)) \
 	  $(if $(wildcard $(FLOW_VIEWS)/trenchet_beq_ss.lib),--views $(FLOW_VIEWS) --views-build $(FLOW_BUILD))
 
+# Cells, Vt mix and standard-cell power of both workload windows by unit, on the final database
+# UNIT_VCD can give replay dumps as load=FILE or idle=FILE in place of replaying those windows.
+UNIT_VCD ?=
+
+.PHONY: report-units
+report-units:
+	python3 -u checks/unit_report.py $(FINAL_DB) --build $(CHECKS_BUILD)/unit_report $(addprefix --vcd ,$(UNIT_VCD))
+
 .PHONY: checks
 checks: check-reset-x check-scan-shift check-vt-mix check-idle-power check-clock-tree
 

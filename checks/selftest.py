@@ -245,7 +245,7 @@ def run(command, log, env=None):
     result = subprocess.run([str(part) for part in command], capture_output=True, text=True, cwd=ROOT,
                             env={**os.environ, **(env or {})})
     log.write_text(result.stdout + result.stderr)
-    lines = [line for line in result.stdout.splitlines() if line.startswith("check-")]
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("check-", "report-units"))]
     return result.returncode, lines
 
 
@@ -351,6 +351,12 @@ def check_cases(build):
         ("vt-mix, 30% SLVT", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "vt_bad.v"], None),
         ("vt-mix, missing database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "missing.odb"], None),
         ("vt-mix, unreadable database", "FAIL", [python, ROOT / "checks" / "vt_mix.py", build / "unreadable.odb"], None),
+        ("report-units, missing database", "FAIL",
+         [python, ROOT / "checks" / "unit_report.py", build / "missing.odb", "--build", build / "units_missing"], None,
+         "is not an .odb database"),
+        ("report-units, missing idle dump", "FAIL",
+         [python, ROOT / "checks" / "unit_report.py", build / "missing.odb", "--build", build / "units_missing",
+          "--vcd", f"idle={build / 'missing_idle.vcd'}"], None, "missing_idle.vcd not found"),
     ]
 
 
