@@ -5,24 +5,24 @@ Trenchet-BEQ Vt mix and idle power
 ``trenchet_beq`` is built from all three threshold voltages of the ASAP7 library. The specification
 allows at most 25% of the standard cells to be SLVT, to meet the product's leakage budget, and
 holds the standard-cell power in the idle window of the workload to at most 15% of the power at
-full load. Run r12 met both limits on its final database.
+full load. Run r13 met both limits on its final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - Figure
-     - Run r12
+     - Run r13
      - Limit
      - Source
    * - SLVT share of the standard cells
-     - 15.1%
+     - 15.3%
      - 25%
-     - ``make check-vt-mix``, run r12
+     - ``make check-vt-mix``, run r13
    * - Idle standard-cell power, share of full load
-     - 13.0%
+     - 13.5%
      - 15%
-     - ``make check-idle-power``, run r12
+     - ``make check-idle-power``, run r13
 
 
 Vt mix
@@ -57,39 +57,80 @@ the RTL.
    * - r12
      - 15.1%
      - Third full pass, final database after the timing ECO
+   * - r13
+     - 15.3%
+     - Closure pass, final database after the first ECO round
 
-The LVT and RVT shares of run r12 are not recorded. ``make final-check-vt-mix`` runs the check on
-the final database and prints the count and share of each threshold voltage, with tap, fill and
-decap cells left out. The last run that recorded all three is run r05 at placement, in a count
-that includes the tap cells (the check gave 15.37% SLVT in the same run).
+``make final-check-vt-mix`` counts every threshold voltage on the final database with tap, fill and
+decap cells left out, and ``make report-units`` counts them by unit. It gives each flat cell the unit
+of the registers or macros that its output reaches first. On the final database of run r13 the two
+agree on every count.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run r05, placed
+   * - Run r13, final
      - Cells
      - Share
    * - LVT
-     - 20,931
-     - 22.1%
+     - 18,075
+     - 18.7%
    * - RVT
-     - 60,229
-     - 63.5%
+     - 63,696
+     - 66.0%
    * - SLVT
-     - 13,720
-     - 14.5%
+     - 14,799
+     - 15.3%
    * - All
-     - 94,880
+     - 96,570
      -
 
-The SLVT share of each unit is not recorded yet, and no check measures it. ``make check-vt-mix``
-counts the whole design, and the flat netlist keeps unit names on its registers alone (in the
-layout picture of run r11, 85,947 of 99,283 placed cells could not be given a unit by name). A count
-by unit therefore has to trace each logic cell to the registers that it feeds. In the placed runs
-r01 to r03 most failing endpoints lay in the RLS, LMS, filter, rotation solver and Stokes estimator,
-the units with long multiply, divide and accumulate paths, so those are where the mapper and repair
-are expected to have spent most of the SLVT cells. The count by unit will confirm or correct this.
+Five units hold 88% of the SLVT cells. They are the units with multiply, square and accumulate paths
+that span a whole cycle, and setup repair swapped the threshold voltage of cells on those paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 18 26
+
+   * - Unit, run r13
+     - Cells
+     - SLVT cells
+     - SLVT share of the unit
+     - Share of all SLVT cells
+   * - ``acquire.rls``
+     - 35,198
+     - 6,408
+     - 18.2%
+     - 43.3%
+   * - ``acquire.stokes``
+     - 5,946
+     - 2,716
+     - 45.7%
+     - 18.4%
+   * - ``filter_unit.filter``
+     - 19,846
+     - 2,405
+     - 12.1%
+     - 16.3%
+   * - ``acquire.rotation``
+     - 4,714
+     - 805
+     - 17.1%
+     - 5.4%
+   * - ``filter_unit.lms``
+     - 10,953
+     - 736
+     - 6.7%
+     - 5.0%
+
+The RLS holds the most SLVT cells because it is the largest unit and its MAC and scaler carry the
+complex products of the gain and inverse-correlation updates. The Stokes estimator has the highest
+share, because its power and cross products are squared and summed in one cycle. The control units
+(sequencer, configuration registers, parser, tap store, fabric side) stay between 6% and 13% SLVT.
+A cell that reaches two units at the same depth is counted in one of them (129 cells in run r13), and
+the shared trees of the scan enable and the valid copies go to the unit that holds most of their
+nearest loads.
 
 
 Idle power
@@ -117,35 +158,99 @@ The sustained workload marks two windows for the power measurement.
        no burst scheduled
 
 The cycles are lines of the workload's sample file, and the times are the bench's window marks as
-sign-off recorded them in run r12. ``make check-idle-power`` runs the workload on the final netlist,
+the replay read them in run r13. ``make check-idle-power`` runs the workload on the final netlist,
 replays each window into a dump, and measures the standard-cell power of both windows at TT with the
 macros left out.
 
-The standard-cell power of each window in run r12 is not recorded, only their ratio of 13.0%.
-``make final-check-idle-power`` prints, for both windows, the standard-cell power, the clock
-network's part of it and the macro power. The last run that recorded both windows is run r10, with
-8.25 mW idle against 49.8 mW at full load (16.5%), before the acquisition's samples were held
-still between bursts. Sign-off's power figure for the full-load window was 92.1 mW in run r12, a
-different measurement from the check's.
+``make report-units`` replays both windows on the final database as the check does, and sums each
+instance's power at TT by unit, with the clock network apart. On the final database of run r13 the
+check read 13.5%, and the report gave the figures below, whose unit sums match the design's totals
+within 0.01%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run r13, TT, mW
+     - Full load
+     - Idle
+     - Idle share
+   * - Standard cells
+     - 49.73
+     - 6.70
+     - 13.5%
+   * - Clock network part of it
+     - 23.32
+     - 5.03
+     - 21.6%
+   * - Macros (not in the limit)
+     - 28.32
+     - 16.24
+     - 57.3%
+
+The clock network's part is its buffers and inverters (10.55 mW at full load, 2.54 mW idle), its
+clock gates (0.05 and 0.02 mW) and the internal power of the registers' clock pins (12.72 and
+2.47 mW). Sign-off's power figure for the full-load window was 93.2 mW in run r13, a different
+measurement from the check's, with the macros and routed parasitics in it.
 
 Where the idle power goes
 -------------------------
 
 Between bursts the sample stream keeps running, so a valid sample arrives in every cycle of the idle
-window. These parts are still clocked:
+window. Three quarters of the idle power is clocking. The units below take 90% of it in run r13.
 
-* the ``core_clk`` tree from the pin down to the three unit gates, and every branch without a gate,
-* the input stage (sample register, five valid copies and the valid-cycle counter),
-* the write side of the delay line, which keeps writing the stream into its three SRAMs,
-* the registers without a clock gate in the sequencer, packet parser, response framer, configuration
-  registers, tap-store control and output stage,
-* the fabric side with the ``fab_clk`` tree.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 16 22
 
-The filter with LMS, the acquisition with RLS and the read branch of the delay line are stopped at
-their unit gates. The acquisition's own copy of the sample port holds between bursts, so the
-logic ahead of the Stokes products stays still. In run r10, when it followed the stream, it cost
-about 1.1 mW of the idle window. How the rest of the idle power divides among the parts above is not
-recorded. The check prints only the clock network's part of it beside the total.
+   * - Unit, run r13
+     - Registers
+     - Idle, mW
+     - Clock part, mW
+     - Share of idle power
+   * - ``delay_line``
+     - 338
+     - 1.35
+     - 0.24
+     - 20.1%
+   * - ``fabric``
+     - 638
+     - 1.02
+     - 1.02
+     - 15.2%
+   * - Clock tree above the gates
+     - 0
+     - 0.92
+     - 0.92
+     - 13.7%
+   * - ``config_regs``
+     - 888
+     - 0.89
+     - 0.88
+     - 13.3%
+   * - ``sequencer``
+     - 828
+     - 0.84
+     - 0.81
+     - 12.5%
+   * - ``input_stage``
+     - 169
+     - 0.72
+     - 0.47
+     - 10.8%
+   * - ``parser``
+     - 175
+     - 0.32
+     - 0.32
+     - 4.7%
+
+The delay line keeps writing the stream into its three SRAMs, and the input stage registers every
+sample, so their logic switches as at full load. The fabric side, the configuration registers, the
+sequencer and the parser have no clock gate on most of their registers, so they draw the same power
+in both windows, nearly all of it in the clock pins. The gated units (filter, LMS, Stokes estimator,
+rotation solver and RLS) draw 0.26 mW together in the idle window, against 41.4 mW at full load.
+Gating the configuration registers by their write enable would be the next saving, about 0.9 mW, and
+is not done.
 
 Clock gates
 -----------
