@@ -48,10 +48,10 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 
-# Every stage, the whole sign-off run and the project's own checks of the final design
+# Every stage with the hand-off views, the whole sign-off run and the project's own checks of the final design
 # The checks run even when the verdict fails, and the target fails if either did. SIGNOFF_FLAGS can
 # add --record.
-signoff: report gds
+signoff: report gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k final-checks || status=1; \

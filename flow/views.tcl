@@ -5,8 +5,15 @@ set views $::env(FLOW_VIEWS)
 file mkdir $views
 read_db $final/trenchet_beq.odb
 
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $views/trenchet_beq.lef
+# Write the abstract with a title comment
+write_abstract_lef -bloat_occupied_layers $views/trenchet_beq.abstract
+set source [open $views/trenchet_beq.abstract]
+set lef [open $views/trenchet_beq.lef w]
+puts $lef "# Trenchet-BEQ abstract, written by flow/views.tcl with OpenROAD write_abstract_lef. Do not edit."
+puts -nonewline $lef [read $source]
+close $source
+close $lef
+file delete $views/trenchet_beq.abstract
 
 # Check that the abstract has the size of the die
 set block [ord::get_db_block]

@@ -94,6 +94,15 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, synchronized into both domains for assertion and release"
 
+# Hand-off views, committed so that sign-off holds them equal to what make views builds
+[[rebuilt]]
+committed = "views/trenchet_beq.lef"
+built = "build/views/trenchet_beq.lef"
+
+[[rebuilt]]
+committed = "views/trenchet_beq_*.lib"
+built = "build/views/trenchet_beq_*.lib"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
