@@ -115,6 +115,38 @@ module beq_rls #(
 
   localparam int SCALE_OP_BITS = $bits(scale_op_t);
 
+  // One-hot MAC operand selects, a bit for each source. Each group has bits of its own, even where one
+  // kind sets a bit in every group, so that no select flop fans out to more than one group of operands.
+  typedef struct packed {
+    logic matrix;
+    logic pi;
+    logic working;
+    logic weighted;
+    logic gain;
+  } a_select_t;
+
+  typedef struct packed {
+    logic scaled_re;
+    logic scaled_im;
+    logic conjugate;
+    logic negated;
+    logic pi;
+    logic cross_vector;
+  } b_select_t;
+
+  typedef struct packed {
+    logic desired;
+    logic cross_vector;
+    logic matrix;
+    logic gamma;
+  } addend_select_t;
+
+  typedef struct packed {
+    a_select_t      a;
+    b_select_t      b;
+    addend_select_t addend;
+  } select_t;
+
   state_t     state;
   logic [6:0] step;
   logic [3:0] symbol;
@@ -170,6 +202,9 @@ module beq_rls #(
   op_t op_fetch;
   op_t op_round;
   op_t op_issue;
+
+  select_t select_next;
+  select_t select_issue;
 
   scale_op_t scale_decoded;
   scale_op_t scale_read;
@@ -486,6 +521,46 @@ module beq_rls #(
     scale_decoded = (state == SYMBOL) ? scale_entry(step) : '0;
   end
 
+  // Decode the operand selects a stage ahead of the issue
+  always_comb begin
+    select_next = '0;
+    case (op_round.kind)
+      KIND_PI: begin
+        select_next.a.matrix = 1'b1;
+        select_next.b.scaled_re = 1'b1;
+        select_next.b.conjugate = 1'b1;
+      end
+      KIND_GAMMA: begin
+        select_next.a.pi = 1'b1;
+        select_next.b.scaled_re = 1'b1;
+        select_next.b.scaled_im = 1'b1;
+        select_next.addend.gamma = 1'b1;
+      end
+      KIND_ERROR: begin
+        select_next.a.working = 1'b1;
+        select_next.b.negated = 1'b1;
+        select_next.addend.desired = 1'b1;
+      end
+      KIND_CROSS: begin
+        select_next.a.weighted = 1'b1;
+        select_next.b.scaled_re = 1'b1;
+        select_next.b.conjugate = 1'b1;
+        select_next.addend.cross_vector = 1'b1;
+      end
+      KIND_MATRIX: begin
+        select_next.a.gain = 1'b1;
+        select_next.b.pi = 1'b1;
+        select_next.addend.matrix = 1'b1;
+      end
+      KIND_FINAL: begin
+        select_next.a.matrix = 1'b1;
+        select_next.b.cross_vector = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Carry each operation to the MAC and scaler inputs
   always_ff @(posedge clk) begin
     if (rst || burst_start) begin
@@ -493,6 +568,7 @@ module beq_rls #(
       op_fetch <= '0;
       op_round <= '0;
       op_issue <= '0;
+      select_issue <= '0;
       scale_read <= '0;
       scale_fetch <= '0;
       scale_round <= '0;
@@ -502,6 +578,7 @@ module beq_rls #(
       op_fetch <= op_read;
       op_round <= op_fetch;
       op_issue <= op_round;
+      select_issue <= select_next;
       scale_read <= scale_decoded;
       scale_fetch <= scale_read;
       scale_round <= scale_fetch;
@@ -584,67 +661,39 @@ module beq_rls #(
   // Select the MAC operands. The error and matrix updates subtract their products, so their b operands are
   // negated, which is exact because every b operand is within 16 bits after negation.
   always_comb begin
-    mac_a_re = '0;
-    mac_a_im = '0;
-    mac_b_re = '0;
-    mac_b_im = '0;
-    mac_addend_re = '0;
-    mac_addend_im = '0;
-    mac_addend_shift = 2'd0;
-    mac_bias_re = ACC_BITS'(1) <<< (op_issue.shift - 4'd1);
-    mac_bias_im = ACC_BITS'(1) <<< (op_issue.shift - 4'd1);
+    mac_a_re = ({16{select_issue.a.matrix}} & matrix_operand_re)
+               | ({16{select_issue.a.pi}} & pi_re[op_issue.pair])
+               | ({16{select_issue.a.working}} & 16'(working_re[op_issue.tap] >>> 2))
+               | ({16{select_issue.a.weighted}} & weighted_re[op_issue.output_pol])
+               | ({16{select_issue.a.gain}} & gain_re[op_issue.pair]);
+    mac_a_im = ({16{select_issue.a.matrix}} & matrix_operand_im)
+               | ({16{select_issue.a.pi}} & pi_im[op_issue.pair])
+               | ({16{select_issue.a.working}} & 16'(working_im[op_issue.tap] >>> 2))
+               | ({16{select_issue.a.weighted}} & weighted_im[op_issue.output_pol])
+               | ({16{select_issue.a.gain}} & gain_im[op_issue.pair]);
 
-    case (op_issue.kind)
-      KIND_PI: begin
-        mac_a_re = matrix_operand_re;
-        mac_a_im = matrix_operand_im;
-        mac_b_re = scaled_re[op_issue.sample];
-        mac_b_im = conjugate_im[op_issue.sample];
-      end
-      KIND_GAMMA: begin
-        mac_a_re = pi_re[op_issue.pair];
-        mac_a_im = pi_im[op_issue.pair];
-        mac_b_re = scaled_re[op_issue.sample];
-        mac_b_im = scaled_im[op_issue.sample];
-        // 2 lp + round_4(x) = (x + 8 + 32 lp) >>> 4
-        mac_bias_re = (ACC_BITS'(lambda_power) <<< 5) | ACC_BITS'(8);
-      end
-      KIND_ERROR: begin
-        mac_a_re = 16'(working_re[op_issue.tap] >>> 2);
-        mac_a_im = 16'(working_im[op_issue.tap] >>> 2);
-        mac_b_re = negated_re[op_issue.sample];
-        mac_b_im = negated_im[op_issue.sample];
-        mac_addend_re = op_issue.desired_re ? -23'sd128 : 23'sd128;
-        mac_addend_im = op_issue.desired_im ? -23'sd128 : 23'sd128;
-        mac_addend_shift = 2'd3;
-      end
-      KIND_CROSS: begin
-        mac_a_re = weighted_re[op_issue.output_pol];
-        mac_a_im = weighted_im[op_issue.output_pol];
-        mac_b_re = scaled_re[op_issue.sample];
-        mac_b_im = conjugate_im[op_issue.sample];
-        mac_addend_re = 23'(cross_addend_re);
-        mac_addend_im = 23'(cross_addend_im);
-        mac_addend_shift = 2'd2;
-      end
-      KIND_MATRIX: begin
-        mac_a_re = gain_re[op_issue.pair];
-        mac_a_im = gain_im[op_issue.pair];
-        mac_b_re = pi_operand_re;
-        mac_b_im = pi_operand_im;
-        mac_addend_re = matrix_raw_re;
-        mac_addend_im = matrix_raw_im;
-        mac_addend_shift = 2'd1;
-      end
-      KIND_FINAL: begin
-        mac_a_re = matrix_operand_re;
-        mac_a_im = matrix_operand_im;
-        mac_b_re = cross_operand_re;
-        mac_b_im = cross_operand_im;
-      end
-      default: begin
-      end
-    endcase
+    mac_b_re = ({16{select_issue.b.scaled_re}} & scaled_re[op_issue.sample])
+               | ({16{select_issue.b.negated}} & negated_re[op_issue.sample])
+               | ({16{select_issue.b.pi}} & pi_operand_re)
+               | ({16{select_issue.b.cross_vector}} & cross_operand_re);
+    mac_b_im = ({16{select_issue.b.scaled_im}} & scaled_im[op_issue.sample])
+               | ({16{select_issue.b.conjugate}} & conjugate_im[op_issue.sample])
+               | ({16{select_issue.b.negated}} & negated_im[op_issue.sample])
+               | ({16{select_issue.b.pi}} & pi_operand_im)
+               | ({16{select_issue.b.cross_vector}} & cross_operand_im);
+
+    mac_addend_re = ({23{select_issue.addend.desired}} & (op_issue.desired_re ? -23'sd128 : 23'sd128))
+                    | ({23{select_issue.addend.cross_vector}} & 23'(cross_addend_re))
+                    | ({23{select_issue.addend.matrix}} & matrix_raw_re);
+    mac_addend_im = ({23{select_issue.addend.desired}} & (op_issue.desired_im ? -23'sd128 : 23'sd128))
+                    | ({23{select_issue.addend.cross_vector}} & 23'(cross_addend_im))
+                    | ({23{select_issue.addend.matrix}} & matrix_raw_im);
+    mac_addend_shift = {select_issue.addend.desired | select_issue.addend.cross_vector,
+                        select_issue.addend.desired | select_issue.addend.matrix};
+
+    // 2 lp + round_4(x) = (x + 8 + 32 lp) >>> 4
+    mac_bias_im = ACC_BITS'(1) <<< (op_issue.shift - 4'd1);
+    mac_bias_re = select_issue.addend.gamma ? ((ACC_BITS'(lambda_power) <<< 5) | ACC_BITS'(8)) : mac_bias_im;
   end
 
   beq_rls_mac #(
