@@ -85,9 +85,10 @@ VIEW_CORNERS := ss tt ff
 
 .PHONY: final gds views
 
-# FLOW_ECO names the last ECO round that the final database takes: 0 for the routed database, 1 or 2
-# for a run whose later rounds are open. A round that finds nothing to repair passes its database on.
-FLOW_ECO ?= 3
+# FLOW_ECO names the last ECO round that the final database takes, 0 for the routed database. Each
+# round routes for about an hour, and in run r14 a second round could not see the one path left, so
+# the final database takes the first round. A round that finds nothing to repair passes its database on.
+FLOW_ECO ?= 1
 FINAL_SOURCE := $(if $(filter 0,$(FLOW_ECO)),$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco$(FLOW_ECO).odb)
 
 final: $(FLOW_FINAL)/trenchet_beq.odb

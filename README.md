@@ -9,37 +9,40 @@ carries payload. Each burst is acquired in its own preamble (Stokes seed) and tr
 of 64 ONUs are kept for warm starts. The block is one flat level, `trenchet_beq`, in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Routed layout of run r13: cells coloured by unit, fill left out, macros grey](runs/r13_final.png)
+![Routed layout of run r14: cells coloured by unit, fill left out, macros grey](runs/r14_final.png)
 
-**The block is not signed off.** Run r13 rebuilt it from synthesis with a fix for each class of
-run r12's misses (`runs/r13_closure_pass.rst`). Detailed routing and the first timing-ECO round
-routed clean in one try each. The second ECO round, which times the first one's routed result on a
-fresh extraction, was stopped before its routing, and the final database was built from the first
-round (`FLOW_ECO=1`). The whole sign-off run of that database printed `SIGNOFF FAIL trenchet_beq (not signed off): 23 passed; failed: rtl, crossings, clocks, electrical; open: slack`. Of those, rtl and clocks failed only on pending rows that had nothing left under them, and crossings on a synchronizer entry that named the binary pointer bits that synthesis no longer merges; electrical found 6 new slew pins. With the rows renewed and the entry mended, `signoff run --only crossings,clocks,electrical,slack` reads `SIGNOFF PARTIAL: 2 passed (crossings, clocks); open: slack, electrical`. No whole run was repeated with the renewed rows. The figures below come from
-commit ae1c041 (flow and RTL of run r13), with the final database taken from the first ECO round by
-`FLOW_ECO=1`, which the commit after it adds, built with `FLOW_THREADS=8`.
+**The block is not signed off.** The whole sign-off run of run r14's final database printed
+`SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack`. Every check passes apart from
+setup at SS, which misses by 85.4 ps on 7 endpoints of one path in the RLS
+(`runs/r14_eco_estimates.rst`). Run r14 took run r13's routed database and ran the timing ECO again
+with the nets that it changes estimated from their placement, which closed hold, slew and the
+committed views. The figures below come from commit f6fce16 (RTL and flow of run r13 up to detailed
+routing, ECO of commit a505024), with the final database taken from the first ECO round
+(`FLOW_ECO=1`) and built with `FLOW_THREADS=8`. The RTL on main has since registered the RLS operand
+selects one stage earlier (07ab48c) at the cause of that miss, and no layout run has taken it yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | -120.5 ps on 6 endpoints (-565.6 ps in all), the RLS operation-kind decode | `signoff`, run r13 |
-| Hold, both modes | slack at least 0 at every corner | met at SS and TT; -7.7 ps at FF on 2 SRAM data inputs | `signoff`, run r13 |
-| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met | `signoff`, run r13 |
+| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | -85.4 ps on 7 endpoints (-357.8 ps in all), the RLS operation-kind decode | `signoff`, run r14 |
+| Hold, both modes | slack at least 0 at every corner | met, worst +2.0 ps at FF | `signoff`, run r14 |
+| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met | `signoff`, run r14 |
 | Throughput | 1 symbol out per valid cycle with payload | 1.0 | bench, `workload` |
 | Bit-exact to the model | no mismatch | 0 mismatches in 12 runs (18 tests) | bench |
-| Gate-level simulation, equivalence | pass | pass | `signoff`, run r13 |
-| Crossings | every crossing listed and proved | pass, with the synchronizer entry naming the Gray pointers alone | `signoff`, run r13 |
-| Mutants caught | 85% of all, 70% of control | pass, 5 survivors, each argued equivalent or unreachable in `runs/r13_closure_pass.rst` | `signoff`, run r13 |
-| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.4% routed; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `make check-floorplan`, run r13 |
-| SLVT share | at most 25% of cells | 15.3% | `make check-vt-mix`, run r13 |
-| Idle standard-cell power | at most 15% of full load | 13.5% | `make check-idle-power`, run r13 |
-| Static IR drop | 2% per rail | pass | `signoff`, run r13 |
-| Routing, DRC, LVS | clean | clean (0 violations after detailed routing and after the ECO) | `signoff`, run r13 |
-| Slew and capacitance | 320 ps | 6 pins over, worst 375.8 ps at SS, behind a buffer of the first ECO round | `signoff`, run r13 |
-| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass | `signoff`, run r13 |
-| Ports | every port buffered | pass | `signoff`, run r13 |
-| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,276 flops flushed | `make check-scan-shift`, run r13 |
-| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r13 |
-| Equal to the RTL | every register proved | every register paired; 83 of 40,853 compare points rest on 20,000 random cycles | `signoff`, run r13 |
+| Gate-level simulation, equivalence | pass | pass | `signoff`, run r14 |
+| Crossings | every crossing listed and proved | pass | `signoff`, run r14 |
+| Mutants caught | 85% of all, 70% of control | 90% of all, 90% of control; survivors argued in `runs/r13_closure_pass.rst` | `signoff`, run r14 |
+| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.4% routed; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r14 |
+| SLVT share | at most 25% of cells | 15.25% | `make check-vt-mix`, run r14 |
+| Idle standard-cell power | at most 15% of full load | 13.5% | `make check-idle-power`, run r14 |
+| Static IR drop | 2% per rail | 1.06% | `signoff`, run r14 |
+| Routing, DRC, LVS | clean | clean (0 violations after detailed routing and after the ECO) | `signoff`, run r14 |
+| Slew and capacitance | 320 ps | pass | `signoff`, run r14 |
+| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass (22.7 ps, 55.5 ps) | `signoff`, run r14 |
+| Ports | every port buffered | pass | `signoff`, run r14 |
+| Hand-off views | committed LEF and Liberty equal to `make views` | pass | `signoff`, run r14 |
+| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,276 flops flushed | `make check-scan-shift`, run r14 |
+| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r14 |
+| Equal to the RTL | every register proved | every register paired | `signoff`, run r14 |
 
 
 ## What is closed and what is open
@@ -48,30 +51,29 @@ Closed: the specification (`doc/plan.rst`), the interface (`doc/interface.rst`),
 with its tests (`doc/design_review.rst`), the bit-exact model, the full RTL at `TAPS = 3`, the
 testbench with its 12 runs, the constraints of both modes, the integration guide
 (`doc/integration.rst`) and the note on the Vt mix and idle power (`doc/vt_power.rst`), and the flow
-from synthesis to GDS with the hand-off views (`make views`, with `make check-views`). In run r13 the
-port skew, the clock slew at TT and the outline closed, and the project's floorplan, scan shift,
-four-state reset, Vt, idle-power and clock-tree checks pass on the final database.
+from synthesis to GDS with the hand-off views (`make views`, checked by `make check-views`, with the
+LEF and Liberty committed in `views/`). In run r14 hold at every corner, slew and the views closed,
+and the project's own checks pass on the final database.
 
-Open, each with its row in `signoff/pending`:
-- Setup at SS misses by 120.5 ps on 6 paths from `acquire.rls.op_issue` through the operation-kind
-  decode into the MAC operands. The first ECO round split one of its nets with a weak buffer whose
-  routed wire was longer than its estimate. The second round repaired it on estimates and was not
-  routed. Registering the decoded kind one stage earlier is the next change.
-- Hold misses by 7.7 ps at FF on 2 SRAM data inputs after the first ECO round's routing.
-- 6 pins exceed the 320 ps slew limit behind that same buffer.
-- The ECO's estimate of the wires it changes is not what sign-off reads (+5.7 ps against -120.5 ps
-  in run r13), so only the round after it shows what is left. Each round's routing took about an
-  hour in run r13, because the nets of every cell beside a change are routed again to keep the
-  pins' access (no DRT-1231 occurred).
+Open:
+- Setup at SS misses by 85.4 ps on 7 endpoints, from `acquire.rls.op_issue` through the
+  operation-kind decode and its buffer trees into the MAC operand registers (row in
+  `signoff/pending`). The routed wires of that decode read about twice as slow in sign-off's
+  extraction as in the placement estimate that the ECO repairs on, so the ECO cannot see it. The
+  registered operand selects on main (07ab48c) remove the decode from that cycle. They passed the
+  bench and the mutants and await a layout run, which takes about five hours from synthesis.
 - The tree stage adds about 4,000 hold buffers, mostly for scan hops that miss only its 15 ps margin.
+  Repairing functional paths first and scan paths with a smaller margin needs a run from the tree
+  stage.
 - The cell count is well above the plan's 50,000. `TAPS` stays at 3 as the plan requires, and
   `doc/plan.rst` gives the corrected size.
 - The RLS keeps the inverse correlation as two 3x3 blocks (`doc/design_review.rst`, finding 5), and
   the unit-gate reset term is guarded only by the four-state check (finding 19).
 - `make check-clock-tree` times the final database on placement estimates, because no SPEF is given
   to it. Sign-off's clock figures come from extracted wires.
-- The views' Liberty models differ from the block's own port timing by up to about 55 ps, because
-  `write_timing_model` leaves out the derates, so `make check-views` allows 60 ps.
+- The views' Liberty models read up to 36.4 ps more slack at the ports than the block's own timing
+  (run r14), because `write_timing_model` leaves out the derates, so `make check-views` allows 60 ps.
+- Release 1.0 waits for SIGNOFF PASS, so no release run has been made and no tag set.
 
 ## RTL freeze
 
@@ -96,13 +98,14 @@ which judges the design and is required.
 | `make bench`, `make mutants` | Sign-off items on the RTL |
 | `make cases`, `make model-test` | Regenerates `tests/cases/` from the model, and runs the model's own tests |
 | `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `taps`, `scan_swap`, `place_global`, `scan_stitch`, `place`, `report`, `cts`, `route_global`, `route_detail`, `final`, `gds` | One flow stage and the stages before it |
-| `make eco` | The timing ECO in two rounds: each takes its database through the final stage into `prefinal1/` or `prefinal2/`, has sign-off extract it at SS, TT and FF, repairs with only new and resized cells legalized, sizes up clock drivers over 55 ps at TT, and routes the touched nets and those of the cells beside them (`flow/eco_route`, which still clears the cells of a pin that the router finds without access and tries again). The second round passes a clean database on unchanged. `FLOW_ECO=1` builds `final` from the first round, `FLOW_ECO=0` from the routed database |
+| `make eco` | The timing ECO, up to three rounds: each takes its database through the final stage into `prefinalN/`, has sign-off extract it at SS, TT and FF, repairs on that extraction with the changed nets estimated from their placement, legalizes only new and resized cells, sizes up clock drivers over 55 ps at TT, and routes the touched nets and those of the cells beside them (`flow/eco_route`, which still clears the cells of a pin that the router finds without access and tries again). A round that finds nothing to repair passes its database on. `FLOW_ECO` (default 1) names the round that `final` takes, 0 the routed database |
 | `make views` | Hand-off views under `build/views/`: GDS, abstract LEF, netlists, sign-off's SPEF of each corner, one Liberty model a corner, and stand-alone constraints for each mode and corner |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-scan-shift`, `check-reset-x`, `check-vt-mix`, `check-idle-power`, `check-clock-tree`, `check-views`, `check-selftest` | The project's own checks, and all of them against bad inputs |
+| `make report-units` | Cells, Vt mix and the standard-cell power of both workload windows by unit, on the final database |
 | `make final-checks` | The project's own checks on the final database and netlist |
 | `make picture` | The layout picture of a database (`PICTURE_DB`) |
-| `make signoff` | Every stage to GDS, the whole sign-off run, then `final-checks` |
+| `make signoff` | Every stage to GDS and the views, the whole sign-off run, then `final-checks` |
 
 Each stage writes its database under `build/flow/` and runs again only when the content of its
 inputs changes. `build/` may be a link to a scratch disk. The flow runs on 8 threads
