@@ -9,9 +9,10 @@ abstract and time it either with its Liberty model or with its netlist and paras
 block does at its ports is specified in the interface description (Trenchet-BEQ interface), and
 burst timing and reset lengths in the specification (Trenchet-BEQ specification).
 
-The figures in this guide come from run r12, built from commit 89a9d98, unless they name another
-run. The outline comes from run r13, whose die is 1.6:1.
-The block is not signed off yet (see Sign-off status).
+The figures in this guide come from run r14 unless they name another run. Run r14 kept run r13's
+routed database, with its floorplan, pins, scan chains and clock tree, and ran a new round of the
+timing ECO on it. Its final database was built by the flow of commit f6fce16 from that round
+(``FLOW_ECO=1``). The block is not signed off yet (see Sign-off status).
 
 
 Outline
@@ -30,13 +31,13 @@ the pins and the supply ring. The specification caps the die at 43,530 um2.
      - Source
    * - Die
      - 261.792 x 163.620 um (1.6000:1), 42,834 um2
-     - ``make check-floorplan``, run r13
+     - ``make check-floorplan``, run r14
    * - Core
      - 256.392 x 158.220 um, 40,566 um2
-     - ``make check-floorplan``, run r13
+     - ``make check-floorplan``, run r14
    * - Utilization after routing (cells, taps and macros over the core)
      - 55.4%
-     - ``make check-floorplan``, run r13
+     - ``make check-floorplan``, run r14
 
 The eight macros stand in one row flush with the north edge, and the logic fills the band below
 them. Take the outline from the abstract of the run that you integrate. ``make views`` checks that
@@ -95,7 +96,7 @@ The south group runs from west to east in this order: ``ctl_in_valid``, ``ctl_in
 The block has 224 signal pins. An M4 pin is 0.3 um long and 0.024 um wide, and an M5 pin 0.024 um
 wide and 0.3 um long. ``flow/pins.tcl`` places them, and the abstract gives their exact positions.
 Each data port meets a buffer inside the block (sign-off found no port that reaches logic
-directly in run r12), so each input loads your driver with the input of one buffer.
+directly in run r14), so each input loads your driver with the input of one buffer.
 
 The abstract marks each layer that the block uses (M1 to M9) as blocked over the whole block,
 apart from the pins. Route the chip's signals around the block, never across it.
@@ -124,9 +125,9 @@ eight, and the standard cells at the power of the sustained workload.
      - VSS
      - Source
    * - Static drop inside the block
-     - 1.03%
-     - 1.06%
-     - sign-off, run r12
+     - 1.03% (7.19 mV)
+     - 1.06% (7.42 mV)
+     - sign-off, run r14
    * - Limit per rail, both levels together
      - 2%
      - 2%
@@ -134,13 +135,14 @@ eight, and the standard cells at the power of the sustained workload.
    * - Left for the chip's grid up to the M9 pins
      - 0.97%
      - 0.94%
-     - 2% less run r12's drop
+     - 2% less run r14's drop
 
-The drop in your grid adds to the block's, because the block's figure starts at its pins. Your grid
-must therefore hold each strap of the block within its share above, at the block's load.
-Sign-off's power figure for the full-load window of the sustained workload was 92.1 mW in run r12.
-A later run moves both the drop and the share, so recompute the share from the run that you
-integrate.
+The worst point of each rail lies at one of the two RLS register files (``acquire.rls.matrices[1]``
+on VDD, ``acquire.rls.matrices[0]`` on VSS). The drop in your grid adds to the block's, because the
+block's figure starts at its pins. Your grid must therefore hold each strap of the block within its
+share above, at the block's load. Sign-off's power figure for the full-load window of the sustained
+workload was 93.2 mW at TT in run r14. A later run moves both the drop and the share, so recompute
+the share from the run that you integrate.
 
 
 Clocks
@@ -181,7 +183,61 @@ their banks. Each SRAM has a separate ``BUFx12f`` beside its clock pin, tapped f
 tree so that the SRAM is clocked ahead of the registers that drive it. The specification gives the
 steps (Trenchet-BEQ specification, Clock tree).
 
-The clock figures that run r12 recorded are those of sign-off's port-register and clock-slew items.
+Sign-off times both clocks through the built tree on its own extraction, with each clock port
+driven as the constraints give it. The table gives run r14's arrivals at the flops (12,938 on
+``core_clk`` and 338 on ``fab_clk``), counted from the clock port. The mean is the arrival from
+which the constraints count the port delays (see Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 16 16 26
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Source
+   * - ``core_clk``
+     - SS
+     - 407.1 ps
+     - 444.3 ps
+     - 490.3 ps
+     - sign-off, run r14
+   * - ``core_clk``
+     - TT
+     - 296.1 ps
+     - 328.0 ps
+     - 371.1 ps
+     - sign-off, run r14
+   * - ``core_clk``
+     - FF
+     - 234.7 ps
+     - 263.2 ps
+     - 304.6 ps
+     - sign-off, run r14
+   * - ``fab_clk``
+     - SS
+     - 91.1 ps
+     - 96.6 ps
+     - 101.2 ps
+     - sign-off, run r14
+   * - ``fab_clk``
+     - TT
+     - 66.7 ps
+     - 70.9 ps
+     - 74.8 ps
+     - sign-off, run r14
+   * - ``fab_clk``
+     - FF
+     - 53.4 ps
+     - 56.8 ps
+     - 60.3 ps
+     - sign-off, run r14
+
+Sign-off holds the registers on port paths (208 on ``core_clk`` and 324 on ``fab_clk``) within
+44.4 ps and 100 ps of the mean, and the clock slew at TT within 60 ps. Every clock item passed in
+run r14.
 
 .. list-table::
    :header-rows: 1
@@ -192,42 +248,51 @@ The clock figures that run r12 recorded are those of sign-off's port-register an
      - Value
      - Limit
      - Source
-   * - Mean clock arrival at the port registers, ``core_clk``
+   * - Port register farthest from the mean, ``core_clk`` (``sequencer.delayed_phase_q[1]``, late)
      - SS
-     - 439 ps
-     -
-     - sign-off, run r12
-   * - Latest port register (``filter_unit.lms.taps[33]``, first flop of chain 13)
-     - SS
-     - 505 ps
-     -
-     - sign-off, run r12
-   * - Spread of the port registers from their mean, ``core_clk``
-     - SS
-     - 65.2 ps
+     - 22.7 ps
      - 44.4 ps
-     - sign-off, run r12
-   * - Spread of the port registers from their mean, ``core_clk``
+     - sign-off, run r14
+   * - Port register farthest from the mean, ``core_clk``
      - TT
-     - 49.3 ps
+     - 20.2 ps
      - 44.4 ps
-     - sign-off, run r12
-   * - Clock slew, worst of 2 pins (``tap_store.memory_ce_q`` among them)
+     - sign-off, run r14
+   * - Port register farthest from the mean, ``core_clk``
+     - FF
+     - 19.0 ps
+     - 44.4 ps
+     - sign-off, run r14
+   * - Port register farthest from the mean, ``fab_clk``
+     - SS
+     - 5.5 ps
+     - 100 ps
+     - sign-off, run r14
+   * - Port register farthest from the mean, ``fab_clk``
      - TT
-     - 96.5 ps
+     - 4.2 ps
+     - 100 ps
+     - sign-off, run r14
+   * - Port register farthest from the mean, ``fab_clk``
+     - FF
+     - 3.5 ps
+     - 100 ps
+     - sign-off, run r14
+   * - Clock slew, worst of 13,276 flop clock pins
+       (``filter_unit.lms.accumulator_bank[0].bank[56]``)
+     - TT
+     - 55.5 ps
      - 60 ps
-     - sign-off, run r12
+     - sign-off, run r14
 
-Sign-off listed no other clock item as failing in run r12. The port registers of ``core_clk``
-therefore stayed within 44.4 ps of their mean at FF, and the clock slew within 60 ps at SS and FF.
+In shift mode the arrivals are the same and the port registers are held within 500 ps of the mean.
 
-The insertion delay of each clock at each corner (earliest, mean and latest arrival at the
-registers) and the worst skew between two registers are not recorded yet. ``make views`` writes the
-mean register arrival of both clocks into the header of each corner's Liberty model and
-constraints. The clock-tree check prints, at SS and FF, the earliest, mean and latest arrival at the
-flops, clock gates and SRAMs of each clock and its worst setup skew. Give it the extracted wires,
-because without ``CLOCK_SPEF`` it uses wires estimated from placement. The second command below
-gives the same figures at TT.
+The worst setup skew between two registers on extracted wires is not recorded yet. ``make views``
+writes the mean register arrival of both clocks into the header of each corner's Liberty model and
+constraints (see Hand-off views). The clock-tree check prints, at SS and FF, the earliest, mean and
+latest arrival at the flops, clock gates and SRAMs of each clock and its worst setup skew. Give it
+the extracted wires, because without ``CLOCK_SPEF`` it uses wires estimated from placement, as it
+does in ``make final-checks``. The second command below gives the same figures at TT.
 
 .. code-block:: shell
 
@@ -301,7 +366,7 @@ no hold on them. In shift mode ``scan_mode`` takes each reset straight from its 
 the outputs' 1,100 ps. ``scan_en`` and ``scan_mode`` are held constant in each mode and have no
 budget.
 
-Sign-off listed no port path among its failures in run r12.
+Sign-off listed no port path among its failures in run r14.
 
 
 Resets
@@ -377,19 +442,21 @@ Both clock ports carry a 100 MHz scan clock in shift mode, and two pins select i
    * - 0 to 15
      - ``core_clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - The compute flops, split by position into sixteen equal parts from west to east
+     - The compute flops, split by position into sixteen equal parts from west to east, 808 or 809
+       each in run r14
    * - 16
      - ``fab_clk``
      - ``scan_in[16]``, ``scan_out[16]``
-     - Every fabric flop
+     - Every fabric flop, 338 in run r14
 
-No chain crosses a domain. Run r12 flushed 12,964 flops through its 17 chains
-(``make check-scan-shift``). The ASAP7 scan flop has only an inverted output, so the data inverts at
-every flop along a chain, and your patterns must allow for it. A load takes as many shift cycles as
-the longest chain, at 10 ns each. The length of each chain in run r12 is not recorded.
+No chain crosses a domain. Run r14 flushed all 13,276 flops through its 17 chains
+(``make check-scan-shift``), with the same chains as run r13. The ASAP7 scan flop has only an
+inverted output, so the data inverts at every flop along a chain, and your patterns must allow for
+it. A chain of odd length therefore inverts from ``scan_in`` to ``scan_out``. In run r14 these were
+chains 1, 3, 4, 6, 7, 9, 11, 12, 14 and 15, each of 809 flops. A load takes as many shift cycles as
+the longest chain, at 10 ns each, which in run r14 was 809 cycles (8.09 us).
 ``make check-scan-shift SCAN_DESIGN=build/final/trenchet_beq.odb`` prints each chain's length, the
-longest among them, and whether the chain inverts. The last recorded figure is from run r05, whose
-longest chain held 807 flops.
+longest among them, and whether the chain inverts.
 
 Only shift is a constrained mode. A capture cycle (``scan_en`` at 0 with ``scan_mode`` at 1) is not
 timed, and the block has no at-speed test mode. In func mode each ``scan_out`` shows the last
@@ -437,12 +504,43 @@ The views land in ``build/views/`` (``FLOW_VIEWS``).
      - Timing model of the func mode at each corner (library ``trenchet_beq_<corner>``)
    * - ``trenchet_beq_func_<corner>.sdc``, ``trenchet_beq_shift_<corner>.sdc``
      - Stand-alone constraints of each mode at each corner
+   * - ``trenchet_beq_func_<corner>_inside.sdc``, ``trenchet_beq_shift_<corner>_inside.sdc``
+     - The constraints of each mode and corner that name cells, pins or nets inside the block
 
-No run record lists a set of views built by these scripts yet, so this section describes them from
-the scripts (``flow/views.tcl``, ``flow/views_timing.tcl`` and ``flow/handoff_sdc.tcl``).
+Run r14 built its views from its final database, which is routed and carries the timing ECO, so the
+SPEF, the Liberty models and the constraints all rest on extracted wires. The abstract and the three
+Liberty models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
+``make views`` builds, and they did in run r14.
+
 ``make check-views VIEWS_CORNER=ss`` reads the abstract, the Liberty model and the func constraints
 of one corner around an empty top. It checks each pin's edge and layer and the supply pins on M9,
-and compares the slack of each port group with the block's timing on its netlist.
+and compares the slack of each port group with the block's timing on its netlist. It passes when
+every port group is within 60 ps of the block's own timing. For the views of run r14 it passed at
+all three corners. A positive difference below means that the views read more slack than the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Corner
+     - Largest difference above the block
+     - Largest difference below the block
+     - Source
+   * - ss
+     - +36.4 ps, scan inputs, setup
+     - -22.3 ps, ``ctl`` outputs, setup
+     - ``make check-views``, run r14
+   * - tt
+     - +28.8 ps, scan inputs, setup
+     - -16.2 ps, scan outputs, setup
+     - ``make check-views``, run r14
+   * - ff
+     - +24.7 ps, sample inputs, setup
+     - -14.2 ps, scan outputs, setup
+     - ``make check-views``, run r14
+
+The input checks and the output holds read more slack through the views, for the reasons given
+under Liberty models.
 
 Netlists
 --------
@@ -489,11 +587,16 @@ corner as below, and every figure that depends on an SRAM arc is an estimate.
 
 The header of each model states these derates, the mean register arrival of both clocks at that
 corner, and whether any path from or to a port passes through an SRAM. A port arc that did would
-carry no SRAM derate.
+carry no SRAM derate. In the models of run r14 no such path exists, so no arc rests on the SRAMs'
+typical view. The header counts the mean arrival from a clock port without a driver, while
+sign-off drives each clock port as the constraints do, so the header reads lower than the figure
+under Clocks (412.1 ps against 444.3 ps on ``core_clk`` at SS in run r14).
 
-The model generator sets all derates aside, the 5% for on-chip variation too. The stand-alone
-constraints apply that 5% to the clock-to-output arcs, but the setup and hold values of the inputs
-stay optimistic by 5% of the capture clock latency and of the input path.
+The model generator sets all derates aside, the 5% for on-chip variation too, and gives each output
+one arc, from its latest path, for setup and hold alike. The stand-alone constraints apply that 5%
+to the clock-to-output arcs, but the setup and hold values of the inputs stay optimistic by 5% of
+the capture clock latency and of the input path, and the hold of an output by the spread between
+its earliest and latest path.
 
 Constraints
 -----------
@@ -501,13 +604,14 @@ Constraints
 Each stand-alone file is the mode's constraints as the timer held them on the final database at
 that corner. Each port delay counts from the clock edge at the clock port and includes the clock
 arrival at the block's register nearest the mean, and the header gives that arrival for each
-clock. Commands that name cells, pins or nets inside the block are left out, so the file reads
-around the Liberty model as well as around the netlist, and the header lists what was left out.
+clock. Commands that name cells, pins or nets inside the block go into the matching ``_inside``
+file instead (14 of them in run r14), so the stand-alone file reads around the Liberty model as well
+as around the netlist.
 
-To time the netlist with its SPEF, use the block's own constraints (``constraints/func.sdc`` or
-``constraints/shift.sdc``, which read ``constraints/common.sdc``), since they keep those commands.
-They count the port delays through procedures that the sign-off command installs
-(``/opt/signoff/sdc.tcl``), so they need that installation.
+To time the netlist with its SPEF, read the ``_inside`` file after the stand-alone file. The block's
+own constraints (``constraints/func.sdc`` or ``constraints/shift.sdc``, which read
+``constraints/common.sdc``) serve as well, but they count the port delays through procedures that
+the sign-off command installs (``/opt/signoff/sdc.tcl``), so they need that installation.
 
 Model and reference vectors
 ---------------------------
@@ -577,11 +681,18 @@ files below.
 Sign-off status
 ===============
 
-The block is not signed off. The whole sign-off of run r12, repeated with the pending rows renewed,
-read SIGNOFF OPEN, with 25 checks passed and rtl, slack and clocks open on the items below. The
-passed checks include the bench, coverage, mutants, gate-level simulation, equivalence, crossings,
-structure, placement, macros, grid, power, ir, electrical, corners, parasitics, routing, drc, lvs,
-sdc, constrained and exceptions.
+The block is not signed off. The whole sign-off run of run r14 ended with this line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed apart from slack, in which setup in func mode at SS is the one failing item, and
+that miss is on the pending list. The passed checks are lock, design, bench, coverage, mutants,
+gate-level simulation, size, equivalence, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
+rebuilt and goals. The kit has no antenna rules, and frozen, levels, faults and record had nothing
+to judge.
 
 .. list-table::
    :header-rows: 1
@@ -591,28 +702,49 @@ sdc, constrained and exceptions.
      - Figure
      - Source
    * - Setup, func, SS
-     - -21.2 ps on 7 endpoints (-77.5 ps in all), register reads from ``parser.header_q`` to
-       ``config_regs.read_data``
-     - sign-off, run r12
-   * - Hold, TT and FF, both modes
-     - -1.5 ps at TT and -5.0 ps at FF on one scan path into ``filter_unit.lms.shadow[175]``
-     - sign-off, run r12
+     - -85.4 ps on 7 of 27,720 endpoints (-357.8 ps in all), from ``acquire.rls.op_issue[33]``
+       through the operation-kind decode to the MAC operand register
+       ``acquire.rls.mac.a_im_0[9]``
+     - sign-off, run r14
+   * - Setup, func, TT and FF
+     - +116.4 ps at TT and +236.4 ps at FF, on the same path
+     - sign-off, run r14
+   * - Setup, shift
+     - +77.4 ps at SS, from ``core_rst_n`` to ``tap_store.memory_we_q``
+     - sign-off, run r14
+   * - Hold, both modes
+     - Worst +2.0 ps at FF, from ``input_stage.sample[63]`` to a data input of the delay-line
+       SRAM ``delay_line.g_bank[0]``
+     - sign-off, run r14
    * - Port-register spread and clock slew
      - As under Clocks
-     - sign-off, run r12
+     - sign-off, run r14
    * - Comparison with the RTL
-     - 103 of 13,264 register next states differ, through 35 registers without a partner
-     - sign-off, run r12
+     - 13,279 of 13,362 register next states proved equal, and 83 compare points rest on 64
+       random runs of 20,000 cycles, with no difference
+     - sign-off, run r14
    * - Slew and capacitance
-     - 0 pins over 320 ps, worst 307.5 ps at SS
-     - sign-off, run r12
+     - 0 pins over 320 ps, worst 315.6 ps at SS, and the largest load 17.7 fF at FF against
+       23.04 fF
+     - sign-off, run r14
    * - Routing, DRC, LVS
-     - 0 violations after detailed routing and after the ECO
-     - sign-off, run r12
+     - 0 routing violations, shorts or opens, and 0 DRC violations outside the 20 rules that
+       stock blocks break too, on 92 of the die's 459 windows
+     - sign-off, run r14
 
-The project's own checks passed on the final database of run r12: floorplan, scan shift, the
-four-state reset run, the Vt mix, idle power, and the clock tree at SS and FF. The Vt mix and the
-idle power are given in the note on them (Trenchet-BEQ Vt mix and idle power).
+The routed wires of the operation-kind decode read much slower in sign-off's extraction than in
+the placement estimate that the timing ECO repairs on, so the ECO round could not close this path.
+The RTL on main registers the RLS operand selects one stage ahead of the issue, which takes the
+decode out of that cycle. It has passed the bench and the mutants, but no layout run has been made
+with it yet, so the views of run r14 come from a database with the miss. The path lies inside the
+block, and no port path fails. Release 1.0 waits for SIGNOFF PASS, so no release has been made.
+
+The project's own checks passed on the final database of run r14: floorplan (22 checks), scan
+shift (17 chains), the four-state reset run (no control output unknown after 4 resets), the Vt mix
+(SLVT 15.25% of cells against 25%), idle power (13.5% of full load against 15%), and the clock tree
+at SS and FF. The clock-tree check ran there on wires estimated from placement, so its arrivals
+differ from those under Clocks. The note on the Vt mix and idle power breaks both down by unit for
+run r13 (Trenchet-BEQ Vt mix and idle power).
 
 These figures rest on estimates:
 
@@ -620,6 +752,8 @@ These figures rest on estimates:
   derated as under Liberty models.
 * The static drop, because each SRAM draws the power that the specification gives it (2 mW or
   1 mW), not a figure from its timing view.
+* The power figure, which leaves out glitch power, because the activity comes from a simulation
+  without cell delays.
 * The parasitics of all three corners, which come from the kit's one rule set.
 * The input checks of the Liberty models, which leave out the 5% on-chip variation derate.
 * The layout inside the SRAMs, which the GDS leaves empty, so DRC and LVS do not see it.
