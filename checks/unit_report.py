@@ -475,6 +475,13 @@ def main():
     if unplaced:
         say(f"{unplaced} instances are not placed and are left out")
 
+    # Write the unit of each cell for the layout picture
+    assignment = build / "units.txt"
+    with open(assignment, "w") as output:
+        for name in sorted(units):
+            output.write(f"{name} {units[name].replace(' ', '_')}\n")
+    say(f"wrote the unit of {len(units)} cells to {assignment}")
+
     # Count cells and Vt by unit
     cells = defaultdict(Counter)
     for name, kind in kinds.items():

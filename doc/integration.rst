@@ -744,7 +744,7 @@ shift (17 chains), the four-state reset run (no control output unknown after 4 r
 (SLVT 15.25% of cells against 25%), idle power (13.5% of full load against 15%), and the clock tree
 at SS and FF. The clock-tree check ran there on wires estimated from placement, so its arrivals
 differ from those under Clocks. The note on the Vt mix and idle power breaks both down by unit for
-run r13 (Trenchet-BEQ Vt mix and idle power).
+run r14 (Trenchet-BEQ Vt mix and idle power).
 
 These figures rest on estimates:
 

@@ -5,24 +5,24 @@ Trenchet-BEQ Vt mix and idle power
 ``trenchet_beq`` is built from all three threshold voltages of the ASAP7 library. The specification
 allows at most 25% of the standard cells to be SLVT, to meet the product's leakage budget, and
 holds the standard-cell power in the idle window of the workload to at most 15% of the power at
-full load. Run r13 met both limits on its final database.
+full load. Run r14 met both limits on its final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - Figure
-     - Run r13
+     - Run r14
      - Limit
      - Source
    * - SLVT share of the standard cells
-     - 15.3%
+     - 15.25%
      - 25%
-     - ``make check-vt-mix``, run r13
+     - ``make check-vt-mix``, run r14
    * - Idle standard-cell power, share of full load
      - 13.5%
      - 15%
-     - ``make check-idle-power``, run r13
+     - ``make check-idle-power``, run r14
 
 
 Vt mix
@@ -60,49 +60,52 @@ the RTL.
    * - r13
      - 15.3%
      - Closure pass, final database after the first ECO round
+   * - r14
+     - 15.25%
+     - The ECO round again on run r13's routed database
 
 ``make final-check-vt-mix`` counts every threshold voltage on the final database with tap, fill and
 decap cells left out, and ``make report-units`` counts them by unit. It gives each flat cell the unit
-of the registers or macros that its output reaches first. On the final database of run r13 the two
+of the registers or macros that its output reaches first. On the final database of run r14 the two
 agree on every count.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run r13, final
+   * - Run r14, final
      - Cells
      - Share
    * - LVT
-     - 18,075
-     - 18.7%
+     - 18,143
+     - 18.8%
    * - RVT
-     - 63,696
+     - 63,721
      - 66.0%
    * - SLVT
-     - 14,799
-     - 15.3%
+     - 14,726
+     - 15.2%
    * - All
-     - 96,570
+     - 96,590
      -
 
-Five units hold 88% of the SLVT cells. They are the units with multiply, square and accumulate paths
+Five units hold 89% of the SLVT cells. They are the units with multiply, square and accumulate paths
 that span a whole cycle, and setup repair swapped the threshold voltage of cells on those paths.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 14 14 18 26
 
-   * - Unit, run r13
+   * - Unit, run r14
      - Cells
      - SLVT cells
      - SLVT share of the unit
      - Share of all SLVT cells
    * - ``acquire.rls``
-     - 35,198
-     - 6,408
-     - 18.2%
-     - 43.3%
+     - 35,204
+     - 6,387
+     - 18.1%
+     - 43.4%
    * - ``acquire.stokes``
      - 5,946
      - 2,716
@@ -117,10 +120,10 @@ that span a whole cycle, and setup repair swapped the threshold voltage of cells
      - 4,714
      - 805
      - 17.1%
-     - 5.4%
+     - 5.5%
    * - ``filter_unit.lms``
-     - 10,953
-     - 736
+     - 10,954
+     - 731
      - 6.7%
      - 5.0%
 
@@ -128,7 +131,7 @@ The RLS holds the most SLVT cells because it is the largest unit and its MAC and
 complex products of the gain and inverse-correlation updates. The Stokes estimator has the highest
 share, because its power and cross products are squared and summed in one cycle. The control units
 (sequencer, configuration registers, parser, tap store, fabric side) stay between 6% and 13% SLVT.
-A cell that reaches two units at the same depth is counted in one of them (129 cells in run r13), and
+A cell that reaches two units at the same depth is counted in one of them (129 cells in run r14), and
 the shared trees of the scan enable and the valid copies go to the unit that holds most of their
 nearest loads.
 
@@ -158,12 +161,12 @@ The sustained workload marks two windows for the power measurement.
        no burst scheduled
 
 The cycles are lines of the workload's sample file, and the times are the bench's window marks as
-the replay read them in run r13. ``make check-idle-power`` runs the workload on the final netlist,
+the replay read them in run r14. ``make check-idle-power`` runs the workload on the final netlist,
 replays each window into a dump, and measures the standard-cell power of both windows at TT with the
 macros left out.
 
 ``make report-units`` replays both windows on the final database as the check does, and sums each
-instance's power at TT by unit, with the clock network apart. On the final database of run r13 the
+instance's power at TT by unit, with the clock network apart. On the final database of run r14 the
 check read 13.5%, and the report gave the figures below, whose unit sums match the design's totals
 within 0.01%.
 
@@ -171,7 +174,7 @@ within 0.01%.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Run r13, TT, mW
+   * - Run r14, TT, mW
      - Full load
      - Idle
      - Idle share
@@ -190,20 +193,20 @@ within 0.01%.
 
 The clock network's part is its buffers and inverters (10.55 mW at full load, 2.54 mW idle), its
 clock gates (0.05 and 0.02 mW) and the internal power of the registers' clock pins (12.72 and
-2.47 mW). Sign-off's power figure for the full-load window was 93.2 mW in run r13, a different
+2.47 mW). Sign-off's power figure for the full-load window was 93.2 mW in run r14, a different
 measurement from the check's, with the macros and routed parasitics in it.
 
 Where the idle power goes
 -------------------------
 
 Between bursts the sample stream keeps running, so a valid sample arrives in every cycle of the idle
-window. Three quarters of the idle power is clocking. The units below take 90% of it in run r13.
+window. Three quarters of the idle power is clocking. The units below take 90% of it in run r14.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 16 16 16 22
 
-   * - Unit, run r13
+   * - Unit, run r14
      - Registers
      - Idle, mW
      - Clock part, mW

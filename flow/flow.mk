@@ -177,8 +177,10 @@ eco: $(FLOW_BUILD)/eco$(FLOW_ECO).odb
 # Layout picture of a database, cells coloured by unit, without fill and taps
 PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb
 PICTURE ?= build/picture.png
+# The cell-to-unit map that make report-units writes, to colour logic by the unit it feeds
+PICTURE_UNITS ?=
 
 .PHONY: picture
 picture:
-	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE).boxes PICTURE_UNITS=$(PICTURE_UNITS) openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(PICTURE).boxes $(PICTURE)

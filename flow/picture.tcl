@@ -22,6 +22,28 @@ proc unit_of {inst} {
   return other
 }
 
+# Take the units that make report-units traced through the netlist, where given
+# Only registers keep their unit's name in the flat netlist, so without the map most logic is other.
+set traced [dict create]
+if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS) ne ""} {
+  set map [open $::env(PICTURE_UNITS)]
+  foreach line [split [read $map] "\n"] {
+    if {[llength $line] == 2} {
+      dict set traced [lindex $line 0] [lindex $line 1]
+    } elseif {[string trim $line] ne ""} {
+      error "unreadable line in $::env(PICTURE_UNITS): $line"
+    }
+  }
+  close $map
+  puts "picture: [dict size $traced] cells with a traced unit"
+}
+set categories {
+  input_stage input_stage delay_line delay_line acquire acquisition acquire.stokes acquisition
+  acquire.rotation acquisition acquire.training acquisition acquire.rls rls filter_unit.filter filter
+  filter_unit.lms lms output_stage output_stage sequencer control tap_store control config_regs control
+  parser control framer control fabric fabric
+}
+
 # Write one line a placed cell
 set out [open $::env(PICTURE_BOXES) w]
 set box [$block getDieArea]
@@ -31,6 +53,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  puts $out "[unit_of $inst] [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]"
+  set unit [unit_of $inst]
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  if {$unit ne "macro" && [dict size $traced] > 0} {
+    if {![dict exists $traced $name]} {
+      error "no traced unit for $name"
+    }
+    set unit other
+    if {[dict exists $categories [dict get $traced $name]]} {
+      set unit [dict get $categories [dict get $traced $name]]
+    }
+  }
+  puts $out "$unit [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]"
 }
 close $out

@@ -14,6 +14,10 @@ Hold, slew, the clock items and the views now pass. One setup miss at SS stays o
 .. image:: r14_final.png
    :width: 800
 
+The picture colours each cell by the unit that ``make report-units`` traced it to (the unit of the
+registers or macros that its output reaches first), so logic no longer shows as other. Clock-tree
+cells, the unit gates and the cells that reach only ports (382 in all) stay grey.
+
 The ECO's view of the wires it changes
 --------------------------------------
 

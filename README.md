@@ -9,7 +9,7 @@ carries payload. Each burst is acquired in its own preamble (Stokes seed) and tr
 of 64 ONUs are kept for warm starts. The block is one flat level, `trenchet_beq`, in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Routed layout of run r14: cells coloured by unit, fill left out, macros grey](runs/r14_final.png)
+![Routed layout of run r14: each cell coloured by the unit that it feeds, fill left out, macros grey](runs/r14_final.png)
 
 **The block is not signed off.** The whole sign-off run of run r14's final database printed
 `SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack`. Every check passes apart from
