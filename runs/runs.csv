@@ -14,3 +14,4 @@ r11,3c055b6,whole sign-off on the routed database before the ECO (8 threads),-86
 r12,89a9d98,GDS through the ECO and whole sign-off (8 threads),-21.2,-77.5,-5.0,0,0 router violations after routing and ECO; 0 DRC markers judged,,14393.6,55.6,15.1,third pass; acquisition sample copy; arrays mapped before memory passes; ECO routed in three tries (DRT-1231 twice)
 r13,ae1c041,GDS through ECO round 1 and whole sign-off (8 threads),-120.5,-565.6,-7.7,0,0 router violations after routing and ECO round 1; 0 DRC markers judged,96570,14422.0,55.4,15.3,closure pass; registered read select; every register kept; chains by clock gate; 1.6:1 die; repair at three corners; ECO round 2 repaired but not routed
 r14,f6fce16,ECO round 1 again on r13's routed database and whole sign-off (8 threads),-85.4,-357.8,2.0,0,0 router violations after the ECO; 0 DRC markers judged,96590,14433.7,55.4,15.25,changed nets on placement estimates under sign-off's SPEF; hold and slew closed; views committed; round 2 stopped twice (stock and scaled wire RC)
+r15,07ab48c,global route (8 threads),5.3,0.0,14.9,0,not routed,,,,,registered RLS operand selects; estimates only; tree-stage hold repair in two steps compared (1957 against 2612 buffers)

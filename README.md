@@ -19,7 +19,8 @@ with the nets that it changes estimated from their placement, which closed hold,
 committed views. The figures below come from commit f6fce16 (RTL and flow of run r13 up to detailed
 routing, ECO of commit a505024), with the final database taken from the first ECO round
 (`FLOW_ECO=1`) and built with `FLOW_THREADS=8`. The RTL on main has since registered the RLS operand
-selects one stage earlier (07ab48c) at the cause of that miss, and no layout run has taken it yet.
+selects one stage earlier (07ab48c) at the cause of that miss. Run r15 took that RTL to global
+routing only, so no figure below comes from it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -61,10 +62,11 @@ Open:
   `signoff/pending`). The routed wires of that decode read about twice as slow in sign-off's
   extraction as in the placement estimate that the ECO repairs on, so the ECO cannot see it. The
   registered operand selects on main (07ab48c) remove the decode from that cycle. They passed the
-  bench and the mutants and await a layout run, which takes about five hours from synthesis.
-- The tree stage adds about 4,000 hold buffers, mostly for scan hops that miss only its 15 ps margin.
-  Repairing functional paths first and scan paths with a smaller margin needs a run from the tree
-  stage.
+  bench and the mutants, and run r15 took them to global routing (no overflow, +5.3 ps setup on
+  estimates). Detailed routing, the ECO and sign-off are still to run, about four hours.
+- The tree stage now repairs functional hold with 15 ps of margin and the scan hops with 5 ps, which
+  took 1,957 hold buffers against 2,612 on the same placement (`runs/r15_selects_to_global_route.rst`).
+  The smaller margin has not been through routing and sign-off's extraction yet.
 - The cell count is well above the plan's 50,000. `TAPS` stays at 3 as the plan requires, and
   `doc/plan.rst` gives the corrected size.
 - The RLS keeps the inverse correlation as two 3x3 blocks (`doc/design_review.rst`, finding 5), and
@@ -79,7 +81,8 @@ Open:
 
 The RTL is frozen at commit c944c41, the RTL of run r12. Later changes need a reason from a report,
 a review or a failing test, named in the commit. Since then the slack report of run r12 admitted the
-registered read select of the configuration registers (bb68744). The freeze of commit 4961335 admitted, on reports,
+registered read select of the configuration registers (bb68744), and the slack report of run r14 the
+registered RLS operand selects (07ab48c). The freeze of commit 4961335 admitted, on reports,
 the handshakes that follow the synchronized resets (2b744ee, the crossings report of run r10 and
 review finding 20), the acquisition samples held still between bursts (f588bc7 and a4be7a3, the
 idle-power report of run r10), and the acquisition's own copy of the sample port (c944c41, the slack
