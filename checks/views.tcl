@@ -17,3 +17,29 @@ proc read_asap7_views {corner} {
     read_liberty $platform/lib/NLDM/$name.lib
   }
 }
+
+# Read a database at the typical corner with the functional constraints and placement estimates, and
+# propagate the clocks through a built tree only
+# Before the tree is built, each clock port drives thousands of clock pins on one net. Its propagated
+# slew would be several ns and would multiply the registers' internal power, so the clocks stay ideal.
+# Returns the count of buffers and inverters that carry a clock; an error names what could not be read.
+proc read_typical_design {project database} {
+  set ::env(SIGNOFF_ROLE) typical
+  read_asap7_views TT
+  read_db $database
+  read_sdc $project/constraints/func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set tree_cells 0
+  foreach cell [get_cells -filter "is_buffer || is_inverter" *] {
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] > 0} {
+        incr tree_cells
+      }
+    }
+  }
+  if {$tree_cells > 0} {
+    set_propagated_clock [all_clocks]
+  }
+  return $tree_cells
+}
