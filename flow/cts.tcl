@@ -380,15 +380,8 @@ foreach corner {typ fast} {
 repair_timing -setup -setup_margin 0
 # Let hold repair use the kit's hold buffers, which the general list bars with the other xp cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-# Repair functional hold with 15 ps of margin, with the scan-input checks set aside, then the scan
-# hops with 5 ps. Most endpoints within the larger margin were QN to SI hops between neighbouring
-# flops, and the ECO repairs what routing moves. On the placement of commit 07ab48c this took 1,957
-# hold buffers where one repair of every endpoint at 15 ps took 2,612.
-set scan_flops [get_lib_cells {*/SDFH* */SDFL*}]
-set_disable_timing -from CLK -to SI $scan_flops
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
-unset_disable_timing -from CLK -to SI $scan_flops
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+# Repair functional hold with 15 ps of margin, then the scan hops with 5 ps (flow/modes.tcl)
+repair_hold_by_kind 15 5 40
 detailed_placement
 check_placement -verbose
 

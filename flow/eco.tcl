@@ -133,7 +133,8 @@ report_corner_slack "on sign-off's parasitics over the placement estimate"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+# Functional hold with 8 ps of margin, scan hops with 5 ps, as the earlier stages (flow/modes.tcl)
+repair_hold_by_kind 8 5 10
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 report_corner_slack "after repair, new wires estimated"
 

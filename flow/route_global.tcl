@@ -36,7 +36,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 # Let hold repair use the kit's hold buffers, which the general list bars with the other xp cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+# Functional hold with 15 ps of margin, scan hops with 5 ps, as in the tree stage (flow/modes.tcl)
+repair_hold_by_kind 15 5 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
