@@ -22,14 +22,16 @@ module beq_seq_fifo #(
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS:0]   level_q;
 
-  // Store on push, one gated entry at a time
+  // Load the free entry under the write pointer every cycle, so that it holds push_data once pushed
+  // The gate's clock arrives early in the tree, so its enable is taken from registers only and push
+  // stays off it. A full queue closes every gate, since the write pointer then names the head.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     beq_clock_gate entry_gate (
       .clk         (clk),
-      .enable      ((push & (write_pointer_q == POINTER_BITS'(entry))) | rst),
+      .enable      (((write_pointer_q == POINTER_BITS'(entry)) & ~full) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
