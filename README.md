@@ -19,8 +19,11 @@ with the nets that it changes estimated from their placement, which closed hold,
 committed views. The figures below come from commit f6fce16 (RTL and flow of run r13 up to detailed
 routing, ECO of commit a505024), with the final database taken from the first ECO round
 (`FLOW_ECO=1`) and built with `FLOW_THREADS=8`. The RTL on main has since registered the RLS operand
-selects one stage earlier (07ab48c) at the cause of that miss. Run r15 took that RTL to global
-routing only, so no figure below comes from it.
+selects one stage earlier (07ab48c) at the cause of that miss, and has taken the push off the
+queue entries' clock-gate enables (9420d12) at the cause of the worst path that run r16 found. Runs
+r16 and r17 took the registered selects through detailed routing, but neither reached sign-off
+(`runs/r16_selects_through_eco.rst`, `runs/r17_hold_by_kind.rst`), so no figure below comes from
+them.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -57,16 +60,19 @@ LEF and Liberty committed in `views/`). In run r14 hold at every corner, slew an
 and the project's own checks pass on the final database.
 
 Open:
-- Setup at SS misses by 85.4 ps on 7 endpoints, from `acquire.rls.op_issue` through the
+- Setup at SS misses by 85.4 ps on 7 endpoints in run r14, from `acquire.rls.op_issue` through the
   operation-kind decode and its buffer trees into the MAC operand registers (row in
-  `signoff/pending`). The routed wires of that decode read about twice as slow in sign-off's
-  extraction as in the placement estimate that the ECO repairs on, so the ECO cannot see it. The
-  registered operand selects on main (07ab48c) remove the decode from that cycle. They passed the
-  bench and the mutants, and run r15 took them to global routing (no overflow, +5.3 ps setup on
-  estimates). Detailed routing, the ECO and sign-off are still to run, about four hours.
-- The tree stage now repairs functional hold with 15 ps of margin and the scan hops with 5 ps, which
-  took 1,957 hold buffers against 2,612 on the same placement (`runs/r15_selects_to_global_route.rst`).
-  The smaller margin has not been through routing and sign-off's extraction yet.
+  `signoff/pending`). The registered operand selects (07ab48c) remove that path. In run r16 the ECO
+  read sign-off's extraction of the routed database before its repair at -36.0 ps on 72 endpoints,
+  with no path from `op_issue` among them. The worst was the enable of a pending-queue entry's clock
+  gate, which is clocked early in the tree, and main now loads the queue's free entry every cycle
+  so that push no longer reaches that enable (9420d12, bench and mutants pass, not laid out). The
+  ECO's repair to +15.2 ps on estimates was cut off with the machine during its routing, and run
+  r17 was built without the ECO, so neither has been signed off.
+- Hold is now repaired in two steps at every stage that repairs it, functional endpoints first and
+  then the scan hops with 5 ps of margin. Run r17 took 2,125 hold buffers against 2,860 for one
+  margin of 15 ps (run r15) and 4,015 when only the tree stage took two steps (run r16). The smaller
+  margin has not been through sign-off's extraction yet.
 - The cell count is well above the plan's 50,000. `TAPS` stays at 3 as the plan requires, and
   `doc/plan.rst` gives the corrected size.
 - The RLS keeps the inverse correlation as two 3x3 blocks (`doc/design_review.rst`, finding 5), and
@@ -82,7 +88,8 @@ Open:
 The RTL is frozen at commit c944c41, the RTL of run r12. Later changes need a reason from a report,
 a review or a failing test, named in the commit. Since then the slack report of run r12 admitted the
 registered read select of the configuration registers (bb68744), and the slack report of run r14 the
-registered RLS operand selects (07ab48c). The freeze of commit 4961335 admitted, on reports,
+registered RLS operand selects (07ab48c), and the slack that run r16's ECO read on sign-off's
+extraction the queue entries' clock-gate enables without push (9420d12). The freeze of commit 4961335 admitted, on reports,
 the handshakes that follow the synchronized resets (2b744ee, the crossings report of run r10 and
 review finding 20), the acquisition samples held still between bursts (f588bc7 and a4be7a3, the
 idle-power report of run r10), and the acquisition's own copy of the sample port (c944c41, the slack
