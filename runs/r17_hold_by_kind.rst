@@ -31,8 +31,8 @@ Stages
        +3.5 ps (estimates); 86 functional and 82 scan-hop hold buffers
    * - Detailed route
      - over 2 h
-     - violations after the first passes 36,599, 7,248; peak 39.2 GB; still routing at the landing
-       time
+     - violations after the first three passes 36,599, 7,248 and 5,706 (run r16 ended clean);
+       peak 39.2 GB; still routing at the landing time
 
 Hold buffers
 ------------
