@@ -1920,35 +1920,35 @@ MACRO trenchet_beq
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER LVTP ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER RVTN ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER RVTP ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER SLVTN ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER SLVTP ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M1 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M2 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M3 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M4 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M5 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M6 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M7 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M8 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
     LAYER M9 ;
-     RECT  0 0 261.792 162.603 ;
+     RECT  0 0 261.792 162.869 ;
   END
 END trenchet_beq
 END LIBRARY
