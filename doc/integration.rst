@@ -14,6 +14,11 @@ routed database, with its floorplan, pins, scan chains and clock tree, and ran a
 timing ECO on it. Its final database was built by the flow of commit f6fce16 from that round
 (``FLOW_ECO=1``). The block is not signed off yet (see Sign-off status).
 
+The LEF and Liberty files committed in ``views/`` were rebuilt from run r18 (commit 34d9033), whose
+final database is the routed database without the timing ECO, with setup, hold on scan inputs and
+72 slews open (``runs/r18_without_eco.rst``). The other figures and the view check in this guide
+are still run r14's, and have not been taken again on run r18's views.
+
 
 Outline
 =======

@@ -9,44 +9,40 @@ carries payload. Each burst is acquired in its own preamble (Stokes seed) and tr
 of 64 ONUs are kept for warm starts. The block is one flat level, `trenchet_beq`, in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Routed layout of run r14: each cell coloured by the unit that it feeds, fill left out, macros grey](runs/r14_final.png)
+![Routed layout of run r18: registers coloured by the unit in their names, logic grey, fill left out, macros dark grey](runs/r18_final.png)
 
-**The block is not signed off.** The whole sign-off run of run r14's final database printed
-`SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack`. Every check passes apart from
-setup at SS, which misses by 85.4 ps on 7 endpoints of one path in the RLS
-(`runs/r14_eco_estimates.rst`). Run r14 took run r13's routed database and ran the timing ECO again
-with the nets that it changes estimated from their placement, which closed hold, slew and the
-committed views. The figures below come from commit f6fce16 (RTL and flow of run r13 up to detailed
-routing, ECO of commit a505024), with the final database taken from the first ECO round
-(`FLOW_ECO=1`) and built with `FLOW_THREADS=8`. The RTL on main has since registered the RLS operand
-selects one stage earlier (07ab48c) at the cause of that miss, and has taken the push off the
-queue entries' clock-gate enables (9420d12) at the cause of the worst path that run r16 found. Runs
-r16 and r17 took the registered selects through detailed routing, but neither reached sign-off
-(`runs/r16_selects_through_eco.rst`, `runs/r17_hold_by_kind.rst`), so no figure below comes from
-them.
+**The block is not signed off.** The whole sign-off run of run r18's final database had not printed
+its verdict at the landing time: DRC and the rtl check were still running, and every other check
+passed apart from setup, hold and slew, which fail and have rows in `signoff/pending`. Run r18 built commit 34d9033 from synthesis with `FLOW_THREADS=8`, and its final
+database is the routed database without the timing ECO (`FLOW_ECO=0`), because detailed routing took
+3 h 14 min and the ECO round would have ended after the landing time
+(`runs/r18_without_eco.rst`). Sign-off therefore reads what the ECO repairs: setup at SS misses by
+27.5 ps on 6 endpoints, hold misses by up to 22.8 ps on scan inputs, and 72 pins are over the slew
+limit. Everything else passes. The ECO round of the same run was started beside sign-off and has not
+been judged. The figures below come from run r18 at commit 34d9033 unless they name another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | -85.4 ps on 7 endpoints (-357.8 ps in all), the RLS operation-kind decode | `signoff`, run r14 |
-| Hold, both modes | slack at least 0 at every corner | met, worst +2.0 ps at FF | `signoff`, run r14 |
-| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met | `signoff`, run r14 |
+| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | -27.5 ps on 6 endpoints (-32.0 ps in all), `acquire.rls.op_issue[9]` to a MAC operand register through two gates on long wires; run r14 read -85.4 ps after its ECO | `signoff`, run r18 |
+| Hold, both modes | slack at least 0 at every corner | -22.8 ps at SS, -16.1 ps at TT, -9.7 ps at FF, all on scan inputs (3 to 6 endpoints) | `signoff`, run r18 |
+| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met | `signoff`, run r18 |
 | Throughput | 1 symbol out per valid cycle with payload | 1.0 | bench, `workload` |
 | Bit-exact to the model | no mismatch | 0 mismatches in 12 runs (18 tests) | bench |
-| Gate-level simulation, equivalence | pass | pass | `signoff`, run r14 |
-| Crossings | every crossing listed and proved | pass | `signoff`, run r14 |
-| Mutants caught | 85% of all, 70% of control | 90% of all, 90% of control; survivors argued in `runs/r13_closure_pass.rst` | `signoff`, run r14 |
-| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.4% routed; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r14 |
-| SLVT share | at most 25% of cells | 15.25% | `make check-vt-mix`, run r14 |
-| Idle standard-cell power | at most 15% of full load | 13.5% | `make check-idle-power`, run r14 |
-| Static IR drop | 2% per rail | 1.06% | `signoff`, run r14 |
-| Routing, DRC, LVS | clean | clean (0 violations after detailed routing and after the ECO) | `signoff`, run r14 |
-| Slew and capacitance | 320 ps | pass | `signoff`, run r14 |
-| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass (22.7 ps, 55.5 ps) | `signoff`, run r14 |
-| Ports | every port buffered | pass | `signoff`, run r14 |
-| Hand-off views | committed LEF and Liberty equal to `make views` | pass | `signoff`, run r14 |
-| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,276 flops flushed | `make check-scan-shift`, run r14 |
-| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r14 |
-| Equal to the RTL | every register proved | every register paired | `signoff`, run r14 |
+| Gate-level simulation, equivalence | pass | pass | `signoff`, run r18 |
+| Crossings | every crossing listed and proved | pass | `signoff`, run r18 |
+| Mutants caught | 85% of all, 70% of control | pass; 4 survivors, among them the unit-gate reset term of review finding 19 | `signoff`, run r18 |
+| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 54.92%; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r18 |
+| SLVT share | at most 25% of cells | 15.06% | `make check-vt-mix`, run r18 |
+| Idle standard-cell power | at most 15% of full load | 14.1% | `make check-idle-power`, run r18 |
+| Static IR drop | 2% per rail | pass | `signoff`, run r18 |
+| Routing, DRC, LVS | clean | routing and LVS pass, 0 router violations; DRC had not ended at the landing time | `signoff`, run r18 |
+| Slew and capacitance | 320 ps | 72 pins over, worst 355.5 ps at SS; capacitance passes | `signoff`, run r18 |
+| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass | `signoff`, run r18 |
+| Ports | every port buffered | pass | `signoff`, run r18 |
+| Hand-off views | committed LEF and Liberty equal to `make views` | pass | `signoff`, run r18 |
+| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,291 flops flushed | `make check-scan-shift`, run r18 |
+| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r18 |
+| Equal to the RTL | every register proved | had not ended at the landing time; run r14 paired every register | `signoff`, run r18 |
 
 
 ## What is closed and what is open
@@ -56,32 +52,32 @@ with its tests (`doc/design_review.rst`), the bit-exact model, the full RTL at `
 testbench with its 12 runs, the constraints of both modes, the integration guide
 (`doc/integration.rst`) and the note on the Vt mix and idle power (`doc/vt_power.rst`), and the flow
 from synthesis to GDS with the hand-off views (`make views`, checked by `make check-views`, with the
-LEF and Liberty committed in `views/`). In run r14 hold at every corner, slew and the views closed,
-and the project's own checks pass on the final database.
+LEF and Liberty committed in `views/`, rebuilt from run r18). In run r18 everything that the
+timing ECO does not repair passes, and the project's own checks pass on the final database.
 
 Open:
-- Setup at SS misses by 85.4 ps on 7 endpoints in run r14, from `acquire.rls.op_issue` through the
-  operation-kind decode and its buffer trees into the MAC operand registers (row in
-  `signoff/pending`). The registered operand selects (07ab48c) remove that path. In run r16 the ECO
-  read sign-off's extraction of the routed database before its repair at -36.0 ps on 72 endpoints,
-  with no path from `op_issue` among them. The worst was the enable of a pending-queue entry's clock
-  gate, which is clocked early in the tree, and main now loads the queue's free entry every cycle
-  so that push no longer reaches that enable (9420d12, bench and mutants pass, not laid out). The
-  ECO's repair to +15.2 ps on estimates was cut off with the machine during its routing, and run
-  r17 was built without the ECO, so neither has been signed off.
-- Hold is now repaired in two steps at every stage that repairs it, functional endpoints first and
-  then the scan hops with 5 ps of margin. Run r17 took 2,125 hold buffers against 2,860 for one
-  margin of 15 ps (run r15) and 4,015 when only the tree stage took two steps (run r16). The smaller
-  margin has not been through sign-off's extraction yet.
+- Setup at SS misses by 27.5 ps on 6 endpoints in run r18 (row in `signoff/pending`), on a final
+  database without the ECO round. The worst path, `acquire.rls.op_issue[9]` to
+  `acquire.rls.mac.a_re_0[14]`, loses its time in its last two gates, which drive long routed wires
+  at slews of 191 and 289 ps. The queue gate enables (9420d12) no longer appear among the misses.
+  Attempts on setup at SS: r13 -120.5 ps, r14 -85.4 ps after its ECO, r16 -36.0 ps and r18 -27.5 ps
+  before theirs.
+- Hold misses by 22.8 ps at SS, 16.1 ps at TT and 9.7 ps at FF on 3 to 6 scan-input endpoints, and
+  72 pins are over the slew limit (rows in `signoff/pending`). The flow repairs scan hops to 5 ps on
+  estimates, and sign-off's extraction reads them up to 15 ps worse. Both are what the ECO round
+  repairs on sign-off's extraction, and run r18's round has not been judged.
+- Hold is repaired in two steps at every stage that repairs it, functional endpoints first and then
+  the scan hops with 5 ps of margin. Run r18's global-route database holds 2,290 hold cells
+  (233.3 um2), against 2,125 in run r17 and 2,860 for one margin of 15 ps (run r15).
 - The cell count is well above the plan's 50,000. `TAPS` stays at 3 as the plan requires, and
   `doc/plan.rst` gives the corrected size.
 - The RLS keeps the inverse correlation as two 3x3 blocks (`doc/design_review.rst`, finding 5), and
   the unit-gate reset term is guarded only by the four-state check (finding 19).
 - `make check-clock-tree` times the final database on placement estimates, because no SPEF is given
   to it. Sign-off's clock figures come from extracted wires.
-- The views' Liberty models read up to 36.4 ps more slack at the ports than the block's own timing
-  (run r14), because `write_timing_model` leaves out the derates, so `make check-views` allows 60 ps.
-- Release 1.0 waits for SIGNOFF PASS, so no release run has been made and no tag set.
+- The views' Liberty models read up to 39.2 ps more slack at the ports than the block's own timing
+  (run r18; 36.4 ps in run r14), because `write_timing_model` leaves out the derates, so `make check-views` allows 60 ps.
+- Release 1.0 waits for a whole sign-off run of a final database that took the ECO, so no tag is set.
 
 ## RTL freeze
 
