@@ -9,8 +9,6 @@ source flow/wires.tcl
 source flow/constraints.tcl
 source flow/modes.tcl
 set ::clock_tree_built 1
-read_repair_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Time the routed wires with the sign-off extraction of each corner
@@ -21,7 +19,20 @@ proc read_signoff_parasitics {parasitics} {
     read_spef -corner $corner $parasitics/$name.spef
   }
 }
+# The parasitics go in ahead of the constraints, because the port budgets take their reference
+# register from the clock arrivals at the time the constraints are read. Read on the routed database
+# without parasitics, round 1 of run r18 took a register that sign-off's extraction put 21 ps later
+# than the one sign-off takes at SS, and timed the hold of scan_in[2] at -1.6 ps where sign-off read
+# -22.8 ps.
 read_signoff_parasitics $parasitics
+read_repair_constraints
+set_propagated_clock [all_clocks]
+foreach clock {core_clk fab_clk} {
+  foreach {label pin} [array get ::clock_arrival::chosen $clock,*] {
+    set label [lindex [split $label ,] 1]
+    puts [format "Port budgets of %s refer to %s" $clock $label]
+  }
+}
 proc report_corner_slack {stage} {
   foreach corner {slow typ fast} {
     set slacks {}
@@ -133,8 +144,12 @@ report_corner_slack "on sign-off's parasitics over the placement estimate"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-# Functional hold with 8 ps of margin, scan hops with 5 ps, as the earlier stages (flow/modes.tcl)
-repair_hold_by_kind 8 5 10
+# Functional hold and scan hops with 10 ps of margin each
+# The earlier stages repair scan hops with 5 ps (flow/modes.tcl), which left 3 to 6 scan inputs
+# 10 to 23 ps short at sign-off in run r18. Here the wires that are already there carry sign-off's
+# extraction and only the new cells' wires are estimated, so one margin serves both kinds; the round
+# found 26 scan hops to repair at 5 ps.
+repair_hold_by_kind 10 10 10
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 report_corner_slack "after repair, new wires estimated"
 
