@@ -9,15 +9,19 @@ abstract and time it either with its Liberty model or with its netlist and paras
 block does at its ports is specified in the interface description (Trenchet-BEQ interface), and
 burst timing and reset lengths in the specification (Trenchet-BEQ specification).
 
-The figures in this guide come from run r14 unless they name another run. Run r14 kept run r13's
-routed database, with its floorplan, pins, scan chains and clock tree, and ran a new round of the
-timing ECO on it. Its final database was built by the flow of commit f6fce16 from that round
-(``FLOW_ECO=1``). The block is not signed off yet (see Sign-off status).
+The figures in this guide come from run r18 unless they name another run. Run r18 built the block
+from synthesis at commit 34d9033, and its final database is the routed database before the timing
+ECO (``FLOW_ECO=0``). Every run r18 figure was read on that database, with setup, hold on scan
+inputs and 72 slews still open. The ECO changes only cells on failing paths (slew and hold buffers
+and resizes) and keeps the floorplan, pins, grid and clock tree. The block is not signed off yet
+(see Sign-off status).
 
-The LEF and Liberty files committed in ``views/`` were rebuilt from run r18 (commit 34d9033), whose
-final database is the routed database without the timing ECO, with setup, hold on scan inputs and
-72 slews open (``runs/r18_without_eco.rst``). The other figures and the view check in this guide
-are still run r14's, and have not been taken again on run r18's views.
+The LEF and Liberty files committed in ``views/`` were rebuilt from run r18. Its whole sign-off run
+was stopped before it wrote its report, and its unit report had not ended, so the few figures that
+only these give are still run r14's and name that run. Run r14 kept run r13's routed database and
+ran a round of the timing ECO on it, with the flow of commit f6fce16 (``FLOW_ECO=1``). The run
+record gives the rest of run r18 (Run r18: queue gates without push, through sign-off without the
+ECO).
 
 
 Outline
@@ -36,13 +40,13 @@ the pins and the supply ring. The specification caps the die at 43,530 um2.
      - Source
    * - Die
      - 261.792 x 163.620 um (1.6000:1), 42,834 um2
-     - ``make check-floorplan``, run r14
+     - ``make check-floorplan``, run r18
    * - Core
      - 256.392 x 158.220 um, 40,566 um2
-     - ``make check-floorplan``, run r14
+     - ``make check-floorplan``, run r18
    * - Utilization after routing (cells, taps and macros over the core)
-     - 55.4%
-     - ``make check-floorplan``, run r14
+     - 54.9%
+     - ``make check-floorplan``, run r18
 
 The eight macros stand in one row flush with the north edge, and the logic fills the band below
 them. Take the outline from the abstract of the run that you integrate. ``make views`` checks that
@@ -101,7 +105,7 @@ The south group runs from west to east in this order: ``ctl_in_valid``, ``ctl_in
 The block has 224 signal pins. An M4 pin is 0.3 um long and 0.024 um wide, and an M5 pin 0.024 um
 wide and 0.3 um long. ``flow/pins.tcl`` places them, and the abstract gives their exact positions.
 Each data port meets a buffer inside the block (sign-off found no port that reaches logic
-directly in run r14), so each input loads your driver with the input of one buffer.
+directly in run r18), so each input loads your driver with the input of one buffer.
 
 The abstract marks each layer that the block uses (M1 to M9) as blocked over the whole block,
 apart from the pins. Route the chip's signals around the block, never across it.
@@ -132,7 +136,7 @@ eight, and the standard cells at the power of the sustained workload.
    * - Static drop inside the block
      - 1.03% (7.19 mV)
      - 1.06% (7.42 mV)
-     - sign-off, run r14
+     - sign-off, run r18
    * - Limit per rail, both levels together
      - 2%
      - 2%
@@ -140,13 +144,13 @@ eight, and the standard cells at the power of the sustained workload.
    * - Left for the chip's grid up to the M9 pins
      - 0.97%
      - 0.94%
-     - 2% less run r14's drop
+     - 2% less run r18's drop
 
 The worst point of each rail lies at one of the two RLS register files (``acquire.rls.matrices[1]``
 on VDD, ``acquire.rls.matrices[0]`` on VSS). The drop in your grid adds to the block's, because the
 block's figure starts at its pins. Your grid must therefore hold each strap of the block within its
 share above, at the block's load. Sign-off's power figure for the full-load window of the sustained
-workload was 93.2 mW at TT in run r14. A later run moves both the drop and the share, so recompute
+workload was 93.4 mW at TT in run r18 (its IR run). A later run moves both the drop and the share, so recompute
 the share from the run that you integrate.
 
 
@@ -189,7 +193,7 @@ tree so that the SRAM is clocked ahead of the registers that drive it. The speci
 steps (Trenchet-BEQ specification, Clock tree).
 
 Sign-off times both clocks through the built tree on its own extraction, with each clock port
-driven as the constraints give it. The table gives run r14's arrivals at the flops (12,938 on
+driven as the constraints give it. The table gives run r18's arrivals at the flops (12,953 on
 ``core_clk`` and 338 on ``fab_clk``), counted from the clock port. The mean is the arrival from
 which the constraints count the port delays (see Port budgets).
 
@@ -205,44 +209,45 @@ which the constraints count the port delays (see Port budgets).
      - Source
    * - ``core_clk``
      - SS
-     - 407.1 ps
-     - 444.3 ps
-     - 490.3 ps
-     - sign-off, run r14
+     - 394.7 ps
+     - 426.1 ps
+     - 497.4 ps
+     - sign-off, run r18
    * - ``core_clk``
      - TT
-     - 296.1 ps
-     - 328.0 ps
-     - 371.1 ps
-     - sign-off, run r14
+     - 291.0 ps
+     - 313.7 ps
+     - 379.7 ps
+     - sign-off, run r18
    * - ``core_clk``
      - FF
-     - 234.7 ps
-     - 263.2 ps
-     - 304.6 ps
-     - sign-off, run r14
+     - 232.7 ps
+     - 251.3 ps
+     - 313.9 ps
+     - sign-off, run r18
    * - ``fab_clk``
      - SS
-     - 91.1 ps
-     - 96.6 ps
-     - 101.2 ps
-     - sign-off, run r14
+     - 97.8 ps
+     - 101.8 ps
+     - 104.8 ps
+     - sign-off, run r18
    * - ``fab_clk``
      - TT
-     - 66.7 ps
-     - 70.9 ps
-     - 74.8 ps
-     - sign-off, run r14
+     - 71.3 ps
+     - 74.4 ps
+     - 77.0 ps
+     - sign-off, run r18
    * - ``fab_clk``
      - FF
-     - 53.4 ps
-     - 56.8 ps
-     - 60.3 ps
-     - sign-off, run r14
+     - 56.9 ps
+     - 59.6 ps
+     - 62.0 ps
+     - sign-off, run r18
 
-Sign-off holds the registers on port paths (208 on ``core_clk`` and 324 on ``fab_clk``) within
-44.4 ps and 100 ps of the mean, and the clock slew at TT within 60 ps. Every clock item passed in
-run r14.
+Sign-off holds the registers on port paths within 44.4 ps and 100 ps of the mean, and the clock
+slew at TT within 60 ps. Every clock item passed in run r14 and again in run r18. The port-register
+figures below are run r14's (208 registers on ``core_clk`` and 324 on ``fab_clk``), because run
+r18's sign-off run was stopped before it wrote its report.
 
 .. list-table::
    :header-rows: 1
@@ -283,12 +288,12 @@ run r14.
      - 3.5 ps
      - 100 ps
      - sign-off, run r14
-   * - Clock slew, worst of 13,276 flop clock pins
-       (``filter_unit.lms.accumulator_bank[0].bank[56]``)
+   * - Clock slew, worst of 13,291 flop clock pins
+       (``tap_store.check_q[130]``)
      - TT
-     - 55.5 ps
+     - 37.3 ps
      - 60 ps
-     - sign-off, run r14
+     - sign-off, run r18
 
 In shift mode the arrivals are the same and the port registers are held within 500 ps of the mean.
 
@@ -371,7 +376,10 @@ no hold on them. In shift mode ``scan_mode`` takes each reset straight from its 
 the outputs' 1,100 ps. ``scan_en`` and ``scan_mode`` are held constant in each mode and have no
 budget.
 
-Sign-off listed no port path among its failures in run r14.
+In run r18 sign-off listed hold misses on scan inputs among its failures, each to the first register
+of the port's chain: ``scan_in[2]`` (-22.8 ps at SS, -16.1 ps at TT, -8.5 ps at FF) and
+``scan_in[1]`` at every corner, and ``scan_in[5]`` at TT. The worst register,
+``delay_line.even_q[9]``, is clocked 12 ps after the mean arrival at SS. No other port path failed.
 
 
 Resets
@@ -447,19 +455,19 @@ Both clock ports carry a 100 MHz scan clock in shift mode, and two pins select i
    * - 0 to 15
      - ``core_clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - The compute flops, split by position into sixteen equal parts from west to east, 808 or 809
-       each in run r14
+     - The compute flops, split by position into sixteen equal parts from west to east, 809 or 810
+       each in run r18
    * - 16
      - ``fab_clk``
      - ``scan_in[16]``, ``scan_out[16]``
-     - Every fabric flop, 338 in run r14
+     - Every fabric flop, 338 in run r18
 
-No chain crosses a domain. Run r14 flushed all 13,276 flops through its 17 chains
-(``make check-scan-shift``), with the same chains as run r13. The ASAP7 scan flop has only an
-inverted output, so the data inverts at every flop along a chain, and your patterns must allow for
-it. A chain of odd length therefore inverts from ``scan_in`` to ``scan_out``. In run r14 these were
-chains 1, 3, 4, 6, 7, 9, 11, 12, 14 and 15, each of 809 flops. A load takes as many shift cycles as
-the longest chain, at 10 ns each, which in run r14 was 809 cycles (8.09 us).
+No chain crosses a domain. Run r18 flushed all 13,291 flops through its 17 chains
+(``make check-scan-shift``). The ASAP7 scan flop has only an inverted output, so the data inverts at every
+flop along a chain, and your patterns must allow for it. A chain of odd length therefore inverts
+from ``scan_in`` to ``scan_out``. In run r18 these were chains 0, 2, 4, 6, 9, 11 and 13, each of 809
+flops. A load takes as many shift cycles as the longest chain, at 10 ns each, which in run r18 was
+810 cycles (8.10 us).
 ``make check-scan-shift SCAN_DESIGN=build/final/trenchet_beq.odb`` prints each chain's length, the
 longest among them, and whether the chain inverts.
 
@@ -512,15 +520,15 @@ The views land in ``build/views/`` (``FLOW_VIEWS``).
    * - ``trenchet_beq_func_<corner>_inside.sdc``, ``trenchet_beq_shift_<corner>_inside.sdc``
      - The constraints of each mode and corner that name cells, pins or nets inside the block
 
-Run r14 built its views from its final database, which is routed and carries the timing ECO, so the
+Run r18 built its views from its final database, which is routed but has no timing ECO, and the
 SPEF, the Liberty models and the constraints all rest on extracted wires. The abstract and the three
 Liberty models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
-``make views`` builds, and they did in run r14.
+``make views`` builds, and they did in run r18.
 
 ``make check-views VIEWS_CORNER=ss`` reads the abstract, the Liberty model and the func constraints
 of one corner around an empty top. It checks each pin's edge and layer and the supply pins on M9,
 and compares the slack of each port group with the block's timing on its netlist. It passes when
-every port group is within 60 ps of the block's own timing. For the views of run r14 it passed at
+every port group is within 60 ps of the block's own timing. For the views of run r18 it passed at
 all three corners. A positive difference below means that the views read more slack than the block.
 
 .. list-table::
@@ -532,17 +540,17 @@ all three corners. A positive difference below means that the views read more sl
      - Largest difference below the block
      - Source
    * - ss
-     - +36.4 ps, scan inputs, setup
-     - -22.3 ps, ``ctl`` outputs, setup
-     - ``make check-views``, run r14
+     - +39.2 ps, scan outputs, hold
+     - -23.0 ps, scan outputs, setup
+     - ``make check-views``, run r18
    * - tt
-     - +28.8 ps, scan inputs, setup
-     - -16.2 ps, scan outputs, setup
-     - ``make check-views``, run r14
+     - +29.8 ps, scan outputs, hold
+     - -17.7 ps, scan outputs, setup
+     - ``make check-views``, run r18
    * - ff
-     - +24.7 ps, sample inputs, setup
-     - -14.2 ps, scan outputs, setup
-     - ``make check-views``, run r14
+     - +22.8 ps, sample inputs, setup
+     - -14.0 ps, scan outputs, setup
+     - ``make check-views``, run r18
 
 The input checks and the output holds read more slack through the views, for the reasons given
 under Liberty models.
@@ -592,10 +600,10 @@ corner as below, and every figure that depends on an SRAM arc is an estimate.
 
 The header of each model states these derates, the mean register arrival of both clocks at that
 corner, and whether any path from or to a port passes through an SRAM. A port arc that did would
-carry no SRAM derate. In the models of run r14 no such path exists, so no arc rests on the SRAMs'
+carry no SRAM derate. In the models of run r18 no such path exists, so no arc rests on the SRAMs'
 typical view. The header counts the mean arrival from a clock port without a driver, while
 sign-off drives each clock port as the constraints do, so the header reads lower than the figure
-under Clocks (412.1 ps against 444.3 ps on ``core_clk`` at SS in run r14).
+under Clocks (395.7 ps against 426.1 ps on ``core_clk`` at SS in run r18).
 
 The model generator sets all derates aside, the 5% for on-chip variation too, and gives each output
 one arc, from its latest path, for setup and hold alike. The stand-alone constraints apply that 5%
@@ -610,7 +618,7 @@ Each stand-alone file is the mode's constraints as the timer held them on the fi
 that corner. Each port delay counts from the clock edge at the clock port and includes the clock
 arrival at the block's register nearest the mean, and the header gives that arrival for each
 clock. Commands that name cells, pins or nets inside the block go into the matching ``_inside``
-file instead (14 of them in run r14), so the stand-alone file reads around the Liberty model as well
+file instead (14 of them in run r18), so the stand-alone file reads around the Liberty model as well
 as around the netlist.
 
 To time the netlist with its SPEF, read the ``_inside`` file after the stand-alone file. The block's
@@ -686,18 +694,25 @@ files below.
 Sign-off status
 ===============
 
-The block is not signed off. The whole sign-off run of run r14 ended with this line:
+The block is not signed off. The whole sign-off run of run r18 was stopped before it printed its
+verdict, while its rtl check was still running. Of the checks that ended, two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 369 s
+   FAIL  slack        29 of 36 items passed, 378 s
+
+Slack fails on setup in func mode at SS and on hold in both modes at every corner, and electrical on
+72 slews at SS in both modes. Each of these misses is on the pending list. The passed checks are
+lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, structure,
+crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions and rebuilt. The rtl check passed when it was run alone on the same
+database. The kit has no antenna rules and frozen had nothing to judge, and the run printed nothing
+for goals, levels, faults and record. The last whole run that printed its verdict was run r14's:
 
 .. code-block:: text
 
    SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
-
-Every check passed apart from slack, in which setup in func mode at SS is the one failing item, and
-that miss is on the pending list. The passed checks are lock, design, bench, coverage, mutants,
-gate-level simulation, size, equivalence, rtl, structure, crossings, placement, macros, grid,
-routing, power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
-rebuilt and goals. The kit has no antenna rules, and frozen, levels, faults and record had nothing
-to judge.
 
 .. list-table::
    :header-rows: 1
@@ -707,46 +722,50 @@ to judge.
      - Figure
      - Source
    * - Setup, func, SS
-     - -85.4 ps on 7 of 27,720 endpoints (-357.8 ps in all), from ``acquire.rls.op_issue[33]``
-       through the operation-kind decode to the MAC operand register
-       ``acquire.rls.mac.a_im_0[9]``
-     - sign-off, run r14
+     - -27.5 ps on 6 of 27,750 endpoints (-32.0 ps in all), from ``acquire.rls.op_issue[9]`` to
+       the MAC operand register ``acquire.rls.mac.a_re_0[14]``
+     - sign-off, run r18
    * - Setup, func, TT and FF
-     - +116.4 ps at TT and +236.4 ps at FF, on the same path
-     - sign-off, run r14
+     - +227.2 ps at TT and +286.5 ps at FF, from ``smp_valid`` to
+       ``input_stage.g_valid[2].valid_copy``
+     - sign-off, run r18
    * - Setup, shift
-     - +77.4 ps at SS, from ``core_rst_n`` to ``tap_store.memory_we_q``
-     - sign-off, run r14
+     - +85.1 ps at SS, from ``core_rst_n`` to ``config_regs.g_counter[2].value_q[14]``
+     - sign-off, run r18
    * - Hold, both modes
-     - Worst +2.0 ps at FF, from ``input_stage.sample[63]`` to a data input of the delay-line
-       SRAM ``delay_line.g_bank[0]``
-     - sign-off, run r14
+     - -22.8 ps at SS and -16.1 ps at TT, from ``scan_in[2]`` to the scan input of
+       ``delay_line.even_q[9]``, and -9.7 ps at FF, from
+       ``acquire.rotation.dividers[0].divider.remainder[10]`` to the scan input of
+       ``tap_store.code_q[11]``. 3, 4 and 6 endpoints miss at SS, TT and FF, all of them scan
+       inputs.
+     - sign-off, run r18
    * - Port-register spread and clock slew
      - As under Clocks
-     - sign-off, run r14
+     - sign-off, runs r14 and r18
    * - Comparison with the RTL
-     - 13,279 of 13,362 register next states proved equal, and 83 compare points rest on 64
+     - 13,283 of 13,371 register next states proved equal, and 88 compare points rest on 64
        random runs of 20,000 cycles, with no difference
-     - sign-off, run r14
+     - sign-off (rtl check alone), run r18
    * - Slew and capacitance
-     - 0 pins over 320 ps, worst 315.6 ps at SS, and the largest load 17.7 fF at FF against
+     - 72 pins over 320 ps, worst 355.5 ps at SS, and the largest load 17.1 fF at FF against
        23.04 fF
-     - sign-off, run r14
+     - sign-off, run r18
    * - Routing, DRC, LVS
-     - 0 routing violations, shorts or opens, and 0 DRC violations outside the 20 rules that
+     - 0 routing violations, shorts or opens, and 0 DRC violations outside the 19 rules that
        stock blocks break too, on 92 of the die's 459 windows
-     - sign-off, run r14
+     - sign-off, run r18
 
-The routed wires of the operation-kind decode read much slower in sign-off's extraction than in
-the placement estimate that the timing ECO repairs on, so the ECO round could not close this path.
-The RTL on main registers the RLS operand selects one stage ahead of the issue, which takes the
-decode out of that cycle. It has passed the bench and the mutants, but no layout run has been made
-with it yet, so the views of run r14 come from a database with the miss. The path lies inside the
-block, and no port path fails. Release 1.0 waits for SIGNOFF PASS, so no release has been made.
+Run r18 carries the registered RLS operand selects, which take the operation-kind decode of run
+r14's worst path out of the issue cycle. Its worst setup path loses its time in its last two
+gates, which drive long routed wires, and the timing ECO sizes and buffers such gates. The ECO also
+repairs the slews and the scan hold, but no database with the ECO has been judged yet, so the views
+of run r18 come from a database with these misses. The setup miss lies inside the block, and the
+only failing port paths are the scan-input holds under Port budgets. Release 1.0 waits for SIGNOFF
+PASS, so no release has been made.
 
-The project's own checks passed on the final database of run r14: floorplan (22 checks), scan
+The project's own checks passed on the final database of run r18: floorplan (22 checks), scan
 shift (17 chains), the four-state reset run (no control output unknown after 4 resets), the Vt mix
-(SLVT 15.25% of cells against 25%), idle power (13.5% of full load against 15%), and the clock tree
+(SLVT 15.06% of cells against 25%), idle power (14.1% of full load against 15%), and the clock tree
 at SS and FF. The clock-tree check ran there on wires estimated from placement, so its arrivals
 differ from those under Clocks. The note on the Vt mix and idle power breaks both down by unit for
 run r14 (Trenchet-BEQ Vt mix and idle power).

@@ -5,24 +5,25 @@ Trenchet-BEQ Vt mix and idle power
 ``trenchet_beq`` is built from all three threshold voltages of the ASAP7 library. The specification
 allows at most 25% of the standard cells to be SLVT, to meet the product's leakage budget, and
 holds the standard-cell power in the idle window of the workload to at most 15% of the power at
-full load. Run r14 met both limits on its final database.
+full load. Run r18 met both limits on its final database, the routed database before the timing
+ECO. Its unit report had not ended, so the breakdowns by unit below are still run r14's.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - Figure
-     - Run r14
+     - Run r18
      - Limit
      - Source
    * - SLVT share of the standard cells
-     - 15.25%
+     - 15.06%
      - 25%
-     - ``make check-vt-mix``, run r14
+     - ``make check-vt-mix``, run r18
    * - Idle standard-cell power, share of full load
-     - 13.5%
+     - 14.1%
      - 15%
-     - ``make check-idle-power``, run r14
+     - ``make check-idle-power``, run r18
 
 
 Vt mix
@@ -63,34 +64,38 @@ the RTL.
    * - r14
      - 15.25%
      - The ECO round again on run r13's routed database
+   * - r18
+     - 15.06%
+     - Registered RLS operand selects and queue gate enables, routed database without the ECO
 
 ``make final-check-vt-mix`` counts every threshold voltage on the final database with tap, fill and
 decap cells left out, and ``make report-units`` counts them by unit. It gives each flat cell the unit
 of the registers or macros that its output reaches first. On the final database of run r14 the two
-agree on every count.
+agree on every count. The table gives the check's counts on the final database of run r18.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run r14, final
+   * - Run r18, final
      - Cells
      - Share
    * - LVT
-     - 18,143
-     - 18.8%
+     - 18,319
+     - 19.4%
    * - RVT
-     - 63,721
-     - 66.0%
+     - 62,067
+     - 65.6%
    * - SLVT
-     - 14,726
-     - 15.2%
+     - 14,247
+     - 15.1%
    * - All
-     - 96,590
+     - 94,633
      -
 
-Five units hold 89% of the SLVT cells. They are the units with multiply, square and accumulate paths
-that span a whole cycle, and setup repair swapped the threshold voltage of cells on those paths.
+In run r14 five units held 89% of its 14,726 SLVT cells. They are the units with multiply, square
+and accumulate paths that span a whole cycle, and setup repair swapped the threshold voltage of
+cells on those paths.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +166,16 @@ The sustained workload marks two windows for the power measurement.
        no burst scheduled
 
 The cycles are lines of the workload's sample file, and the times are the bench's window marks as
-the replay read them in run r14. ``make check-idle-power`` runs the workload on the final netlist,
+the replay read them in run r18. ``make check-idle-power`` runs the workload on the final netlist,
 replays each window into a dump, and measures the standard-cell power of both windows at TT with the
 macros left out.
 
-``make report-units`` replays both windows on the final database as the check does, and sums each
-instance's power at TT by unit, with the clock network apart. On the final database of run r14 the
-check read 13.5%, and the report gave the figures below, whose unit sums match the design's totals
-within 0.01%.
+On the final database of run r18 the check read 14.1%, from 50.04 mW of standard cells at full load
+and 7.04 mW idle, with 28.32 mW and 16.24 mW in the macros. ``make report-units`` replays both
+windows on the final database as the check does, and sums each instance's power at TT by unit, with
+the clock network apart. It had not ended on run r18's database. On the final database of run r14
+the check read 13.5%, and the report gave the figures below, whose unit sums match the design's
+totals within 0.01%.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +198,17 @@ within 0.01%.
      - 16.24
      - 57.3%
 
-The clock network's part is its buffers and inverters (10.55 mW at full load, 2.54 mW idle), its
-clock gates (0.05 and 0.02 mW) and the internal power of the registers' clock pins (12.72 and
-2.47 mW). Sign-off's power figure for the full-load window was 93.2 mW in run r14, a different
+In run r14 the clock network's part was its buffers and inverters (10.55 mW at full load, 2.54 mW
+idle), its clock gates (0.05 and 0.02 mW) and the internal power of the registers' clock pins (12.72
+and 2.47 mW). Sign-off's power figure for the full-load window was 93.4 mW in run r18, a different
 measurement from the check's, with the macros and routed parasitics in it.
 
 Where the idle power goes
 -------------------------
 
 Between bursts the sample stream keeps running, so a valid sample arrives in every cycle of the idle
-window. Three quarters of the idle power is clocking. The units below take 90% of it in run r14.
+window. In run r14 three quarters of the idle power was clocking, and the units below took 90% of
+it.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +259,9 @@ The delay line keeps writing the stream into its three SRAMs, and the input stag
 sample, so their logic switches as at full load. The fabric side, the configuration registers, the
 sequencer and the parser have no clock gate on most of their registers, so they draw the same power
 in both windows, nearly all of it in the clock pins. The gated units (filter, LMS, Stokes estimator,
-rotation solver and RLS) draw 0.26 mW together in the idle window, against 41.4 mW at full load.
-Gating the configuration registers by their write enable would be the next saving, about 0.9 mW, and
-is not done.
+rotation solver and RLS) drew 0.26 mW together in the idle window of run r14, against 41.4 mW at
+full load. Gating the configuration registers by their write enable would be the next saving, about
+0.9 mW, and is not done.
 
 Clock gates
 -----------
