@@ -16,7 +16,10 @@ inputs and 72 slews still open. The ECO changes only cells on failing paths (sle
 and resizes) and keeps the floorplan, pins, grid and clock tree. The block is not signed off yet
 (see Sign-off status).
 
-The LEF and Liberty files committed in ``views/`` were rebuilt from run r18. Its whole sign-off run
+The LEF and Liberty files committed in ``views/`` were rebuilt from run r18's final database after
+its first ECO round (Run r18, ECO round 1: port budgets read on sign-off's extraction), where setup
+at SS misses by 0.8 ps on one endpoint and every hold and slew check passes. The view check passed
+on them at SS, TT and FF within 39.4 ps. Run r18's first whole sign-off run
 was stopped before it wrote its report, and its unit report had not ended, so the few figures that
 only these give are still run r14's and name that run. Run r14 kept run r13's routed database and
 ran a round of the timing ECO on it, with the flow of commit f6fce16 (``FLOW_ECO=1``). The run
