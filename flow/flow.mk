@@ -10,7 +10,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 VIEWS := flow/corner.tcl flow/wires.tcl flow/constraints.tcl
 STAGE := flow/stage
 
-.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts route_global route_detail eco
+.PHONY: FORCE synth floorplan macros pins pdn taps scan_swap place_global scan_stitch place report cts route_global route_detail eco eco_vt
 
 # Synthesis
 # The settings fix the clock for the mapper, so the constraints are not among its inputs.
@@ -88,8 +88,10 @@ VIEW_CORNERS := ss tt ff
 # FLOW_ECO names the last ECO round that the final database takes, 0 for the routed database. Each
 # round routes for about an hour, and in run r14 a second round could not see the one path left, so
 # the final database takes the first round. A round that finds nothing to repair passes its database on.
+# The last round's routed result then takes the Vt swap stage below, which routes nothing.
 FLOW_ECO ?= 1
-FINAL_SOURCE := $(if $(filter 0,$(FLOW_ECO)),$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco$(FLOW_ECO).odb)
+VT_SOURCE := $(if $(filter 0,$(FLOW_ECO)),$(FLOW_BUILD)/routed.odb,$(FLOW_BUILD)/eco$(FLOW_ECO).odb)
+FINAL_SOURCE := $(FLOW_BUILD)/eco_vt.odb
 
 final: $(FLOW_FINAL)/trenchet_beq.odb
 $(FLOW_FINAL)/trenchet_beq.odb: $(FINAL_SOURCE) FORCE
@@ -173,6 +175,23 @@ $(eval $(call eco_round,2,$(FLOW_BUILD)/eco1.odb))
 $(eval $(call eco_round,3,$(FLOW_BUILD)/eco2.odb))
 
 eco: $(FLOW_BUILD)/eco$(FLOW_ECO).odb
+
+# Vt swap on sign-off's extraction of the last round's routed result
+# Setup misses left after the rounds are closed by giving cells on the failing paths the SLVT flavour
+# of their own size, which keeps every pin shape and wire (flow/eco_vt.tcl). Run r18's first round
+# left one endpoint 0.8 ps short at sign-off, and a further round would route the whole block again.
+$(FLOW_BUILD)/prefinal_vt/trenchet_beq.odb: $(VT_SOURCE) FORCE
+	FLOW_FINAL=$(FLOW_BUILD)/prefinal_vt FLOW_FINAL_SOURCE=$(VT_SOURCE) FLOW_SCRIPT=flow/final.tcl \
+	  $(STAGE) prefinal_vt $@ $(VT_SOURCE) flow/final.tcl $(VIEWS) $(CONSTRAINTS)
+
+$(FLOW_BUILD)/eco_vt_parasitics/FF.spef: $(FLOW_BUILD)/prefinal_vt/trenchet_beq.odb FORCE
+	flow/eco_parasitics $(FLOW_BUILD) _vt
+
+eco_vt: $(FLOW_BUILD)/eco_vt.odb
+$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco_vt_parasitics/FF.spef FORCE
+	ECO_SOURCE=$(VT_SOURCE) ECO_PARASITICS=$(FLOW_BUILD)/eco_vt_parasitics ECO_OUTPUT=$@ \
+	  FLOW_SCRIPT=flow/eco_vt.tcl $(STAGE) eco_vt $@ $(VT_SOURCE) $(FLOW_BUILD)/eco_vt_parasitics/key \
+	  flow/eco_vt.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Layout picture of a database, cells coloured by unit, without fill and taps
 PICTURE_DB ?= $(FLOW_FINAL)/trenchet_beq.odb
