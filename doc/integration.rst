@@ -9,22 +9,19 @@ abstract and time it either with its Liberty model or with its netlist and paras
 block does at its ports is specified in the interface description (Trenchet-BEQ interface), and
 burst timing and reset lengths in the specification (Trenchet-BEQ specification).
 
-The figures in this guide come from run r18 unless they name another run. Run r18 built the block
-from synthesis at commit 34d9033, and its final database is the routed database before the timing
-ECO (``FLOW_ECO=0``). Every run r18 figure was read on that database, with setup, hold on scan
-inputs and 72 slews still open. The ECO changes only cells on failing paths (slew and hold buffers
-and resizes) and keeps the floorplan, pins, grid and clock tree. The block is not signed off yet
-(see Sign-off status).
+The figures in this guide come from run r18 after the Vt swap unless they name another run. Run r18
+built the block from synthesis at commit 34d9033 to a routed database. ECO round 1, with the flow of
+commit 5eabb0c (``FLOW_ECO=1``), repaired that database's slews, hold and setup, and the Vt swap
+stage of commit e215193 then swapped 3 cells of the worst setup paths for SLVT cells of the same
+size, which keeps every wire. The result is the final database, and the LEF and Liberty files
+committed in ``views/`` were built from it. Both steps change only cells on failing paths and keep
+the floorplan, pins, grid and clock tree. The run records give the details (Run r18: queue gates
+without push, through sign-off without the ECO; Run r18, ECO round 1: port budgets read on
+sign-off's extraction; Run r18, Vt swap after ECO round 1: setup at SS closed without routing).
 
-The LEF and Liberty files committed in ``views/`` were rebuilt from run r18's final database after
-its first ECO round (Run r18, ECO round 1: port budgets read on sign-off's extraction), where setup
-at SS misses by 0.8 ps on one endpoint and every hold and slew check passes. The view check passed
-on them at SS, TT and FF within 39.4 ps. Run r18's first whole sign-off run
-was stopped before it wrote its report, and its unit report had not ended, so the few figures that
-only these give are still run r14's and name that run. Run r14 kept run r13's routed database and
-ran a round of the timing ECO on it, with the flow of commit f6fce16 (``FLOW_ECO=1``). The run
-record gives the rest of run r18 (Run r18: queue gates without push, through sign-off without the
-ECO).
+The block is not signed off. Every timing, electrical and layout check passes on the final
+database, but sign-off's comparison of the netlist with the RTL failed in two of the three whole
+sign-off runs on it (see Sign-off status).
 
 
 Outline
@@ -43,13 +40,13 @@ the pins and the supply ring. The specification caps the die at 43,530 um2.
      - Source
    * - Die
      - 261.792 x 163.620 um (1.6000:1), 42,834 um2
-     - ``make check-floorplan``, run r18
+     - ``make check-floorplan`` and sign-off, run r18 after the Vt swap
    * - Core
      - 256.392 x 158.220 um, 40,566 um2
-     - ``make check-floorplan``, run r18
+     - ``make check-floorplan``, run r18 after the Vt swap
    * - Utilization after routing (cells, taps and macros over the core)
-     - 54.9%
-     - ``make check-floorplan``, run r18
+     - 55.05%
+     - ``make check-floorplan``, run r18 after the Vt swap
 
 The eight macros stand in one row flush with the north edge, and the logic fills the band below
 them. Take the outline from the abstract of the run that you integrate. ``make views`` checks that
@@ -108,7 +105,8 @@ The south group runs from west to east in this order: ``ctl_in_valid``, ``ctl_in
 The block has 224 signal pins. An M4 pin is 0.3 um long and 0.024 um wide, and an M5 pin 0.024 um
 wide and 0.3 um long. ``flow/pins.tcl`` places them, and the abstract gives their exact positions.
 Each data port meets a buffer inside the block (sign-off found no port that reaches logic
-directly in run r18), so each input loads your driver with the input of one buffer.
+directly in run r18 after the Vt swap), so each input loads your driver with the input of one
+buffer.
 
 The abstract marks each layer that the block uses (M1 to M9) as blocked over the whole block,
 apart from the pins. Route the chip's signals around the block, never across it.
@@ -139,7 +137,7 @@ eight, and the standard cells at the power of the sustained workload.
    * - Static drop inside the block
      - 1.03% (7.19 mV)
      - 1.06% (7.42 mV)
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
    * - Limit per rail, both levels together
      - 2%
      - 2%
@@ -147,14 +145,14 @@ eight, and the standard cells at the power of the sustained workload.
    * - Left for the chip's grid up to the M9 pins
      - 0.97%
      - 0.94%
-     - 2% less run r18's drop
+     - 2% less the drop above
 
 The worst point of each rail lies at one of the two RLS register files (``acquire.rls.matrices[1]``
 on VDD, ``acquire.rls.matrices[0]`` on VSS). The drop in your grid adds to the block's, because the
 block's figure starts at its pins. Your grid must therefore hold each strap of the block within its
 share above, at the block's load. Sign-off's power figure for the full-load window of the sustained
-workload was 93.4 mW at TT in run r18 (its IR run). A later run moves both the drop and the share, so recompute
-the share from the run that you integrate.
+workload was 93.49 mW at TT in run r18 after the Vt swap. A later run moves both the drop and the
+share, so recompute the share from the run that you integrate.
 
 
 Clocks
@@ -196,9 +194,9 @@ tree so that the SRAM is clocked ahead of the registers that drive it. The speci
 steps (Trenchet-BEQ specification, Clock tree).
 
 Sign-off times both clocks through the built tree on its own extraction, with each clock port
-driven as the constraints give it. The table gives run r18's arrivals at the flops (12,953 on
-``core_clk`` and 338 on ``fab_clk``), counted from the clock port. The mean is the arrival from
-which the constraints count the port delays (see Port budgets).
+driven as the constraints give it. The table gives the arrivals at the flops in run r18 after the
+Vt swap (12,953 on ``core_clk`` and 338 on ``fab_clk``), counted from the clock port. The mean is
+the arrival from which the constraints count the port delays (see Port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -212,45 +210,44 @@ which the constraints count the port delays (see Port budgets).
      - Source
    * - ``core_clk``
      - SS
-     - 394.7 ps
-     - 426.1 ps
-     - 497.4 ps
-     - sign-off, run r18
+     - 396.0 ps
+     - 427.6 ps
+     - 498.4 ps
+     - sign-off, run r18 after the Vt swap
    * - ``core_clk``
      - TT
-     - 291.0 ps
-     - 313.7 ps
-     - 379.7 ps
-     - sign-off, run r18
+     - 292.0 ps
+     - 314.9 ps
+     - 380.5 ps
+     - sign-off, run r18 after the Vt swap
    * - ``core_clk``
      - FF
-     - 232.7 ps
-     - 251.3 ps
-     - 313.9 ps
-     - sign-off, run r18
+     - 233.4 ps
+     - 252.4 ps
+     - 314.7 ps
+     - sign-off, run r18 after the Vt swap
    * - ``fab_clk``
      - SS
-     - 97.8 ps
+     - 97.9 ps
      - 101.8 ps
      - 104.8 ps
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
    * - ``fab_clk``
      - TT
      - 71.3 ps
-     - 74.4 ps
-     - 77.0 ps
-     - sign-off, run r18
+     - 74.5 ps
+     - 77.1 ps
+     - sign-off, run r18 after the Vt swap
    * - ``fab_clk``
      - FF
      - 56.9 ps
-     - 59.6 ps
+     - 59.7 ps
      - 62.0 ps
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
 
 Sign-off holds the registers on port paths within 44.4 ps and 100 ps of the mean, and the clock
-slew at TT within 60 ps. Every clock item passed in run r14 and again in run r18. The port-register
-figures below are run r14's (208 registers on ``core_clk`` and 324 on ``fab_clk``), because run
-r18's sign-off run was stopped before it wrote its report.
+slew at TT within 60 ps. Every clock item passed in run r18 after the Vt swap, where 208 registers
+on ``core_clk`` and 324 on ``fab_clk`` sit on port paths.
 
 .. list-table::
    :header-rows: 1
@@ -261,42 +258,44 @@ r18's sign-off run was stopped before it wrote its report.
      - Value
      - Limit
      - Source
-   * - Port register farthest from the mean, ``core_clk`` (``sequencer.delayed_phase_q[1]``, late)
-     - SS
-     - 22.7 ps
-     - 44.4 ps
-     - sign-off, run r14
    * - Port register farthest from the mean, ``core_clk``
-     - TT
-     - 20.2 ps
-     - 44.4 ps
-     - sign-off, run r14
-   * - Port register farthest from the mean, ``core_clk``
-     - FF
-     - 19.0 ps
-     - 44.4 ps
-     - sign-off, run r14
-   * - Port register farthest from the mean, ``fab_clk``
+       (``input_stage.g_valid[0].valid_copy``, late)
      - SS
-     - 5.5 ps
-     - 100 ps
-     - sign-off, run r14
-   * - Port register farthest from the mean, ``fab_clk``
+     - 22.5 ps
+     - 44.4 ps
+     - sign-off, run r18 after the Vt swap
+   * - Port register farthest from the mean, ``core_clk`` (the same register, late)
      - TT
-     - 4.2 ps
-     - 100 ps
-     - sign-off, run r14
-   * - Port register farthest from the mean, ``fab_clk``
+     - 16.3 ps
+     - 44.4 ps
+     - sign-off, run r18 after the Vt swap
+   * - Port register farthest from the mean, ``core_clk`` (``output_stage.sym_data[9]``, late)
      - FF
-     - 3.5 ps
+     - 13.1 ps
+     - 44.4 ps
+     - sign-off, run r18 after the Vt swap
+   * - Port register farthest from the mean, ``fab_clk``
+       (``fabric.request_fifo.storage[4][16]``, early)
+     - SS
+     - 3.7 ps
      - 100 ps
-     - sign-off, run r14
+     - sign-off, run r18 after the Vt swap
+   * - Port register farthest from the mean, ``fab_clk`` (the same register, early)
+     - TT
+     - 2.9 ps
+     - 100 ps
+     - sign-off, run r18 after the Vt swap
+   * - Port register farthest from the mean, ``fab_clk`` (the same register, early)
+     - FF
+     - 2.5 ps
+     - 100 ps
+     - sign-off, run r18 after the Vt swap
    * - Clock slew, worst of 13,291 flop clock pins
        (``tap_store.check_q[130]``)
      - TT
-     - 37.3 ps
+     - 37.6 ps
      - 60 ps
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
 
 In shift mode the arrivals are the same and the port registers are held within 500 ps of the mean.
 
@@ -379,10 +378,9 @@ no hold on them. In shift mode ``scan_mode`` takes each reset straight from its 
 the outputs' 1,100 ps. ``scan_en`` and ``scan_mode`` are held constant in each mode and have no
 budget.
 
-In run r18 sign-off listed hold misses on scan inputs among its failures, each to the first register
-of the port's chain: ``scan_in[2]`` (-22.8 ps at SS, -16.1 ps at TT, -8.5 ps at FF) and
-``scan_in[1]`` at every corner, and ``scan_in[5]`` at TT. The worst register,
-``delay_line.even_q[9]``, is clocked 12 ps after the mean arrival at SS. No other port path failed.
+In run r18 after the Vt swap every port path meets setup and hold in both modes at every corner.
+Before the ECO, run r18 missed hold from ``scan_in[1]``, ``scan_in[2]`` and ``scan_in[5]`` to the
+first register of each chain (worst -22.8 ps at SS), and ECO round 1 repaired these paths.
 
 
 Resets
@@ -459,18 +457,18 @@ Both clock ports carry a 100 MHz scan clock in shift mode, and two pins select i
      - ``core_clk``
      - ``scan_in[k]``, ``scan_out[k]``
      - The compute flops, split by position into sixteen equal parts from west to east, 809 or 810
-       each in run r18
+       each in run r18 after the Vt swap
    * - 16
      - ``fab_clk``
      - ``scan_in[16]``, ``scan_out[16]``
-     - Every fabric flop, 338 in run r18
+     - Every fabric flop, 338 in run r18 after the Vt swap
 
-No chain crosses a domain. Run r18 flushed all 13,291 flops through its 17 chains
-(``make check-scan-shift``). The ASAP7 scan flop has only an inverted output, so the data inverts at every
-flop along a chain, and your patterns must allow for it. A chain of odd length therefore inverts
-from ``scan_in`` to ``scan_out``. In run r18 these were chains 0, 2, 4, 6, 9, 11 and 13, each of 809
-flops. A load takes as many shift cycles as the longest chain, at 10 ns each, which in run r18 was
-810 cycles (8.10 us).
+No chain crosses a domain. In run r18 after the Vt swap all 13,291 flops were flushed through the
+17 chains (``make check-scan-shift``). The ASAP7 scan flop has only an inverted output, so the data
+inverts at every flop along a chain, and your patterns must allow for it. A chain of odd length
+therefore inverts from ``scan_in`` to ``scan_out``. In run r18 after the Vt swap these were
+chains 0, 2, 4, 6, 9, 11 and 13, each of 809 flops. A load takes as many shift cycles as the
+longest chain, at 10 ns each, which in run r18 after the Vt swap was 810 cycles (8.10 us).
 ``make check-scan-shift SCAN_DESIGN=build/final/trenchet_beq.odb`` prints each chain's length, the
 longest among them, and whether the chain inverts.
 
@@ -483,8 +481,9 @@ Hand-off views
 ==============
 
 Build the views with ``make views``. The target needs the final database and its GDS, and it runs
-every stage that is out of date before them, the timing ECO included (``FLOW_ECO=0`` takes the
-routed database instead). It then proceeds in four steps:
+every stage that is out of date before them, the timing ECO and the Vt swap included
+(``FLOW_ECO=0`` leaves the ECO out, and the Vt swap then starts from the routed database). It then
+proceeds in four steps:
 
 #. It copies the GDS and writes the abstract from the final database, and stops if the abstract's
    ``SIZE`` differs from the die.
@@ -523,16 +522,17 @@ The views land in ``build/views/`` (``FLOW_VIEWS``).
    * - ``trenchet_beq_func_<corner>_inside.sdc``, ``trenchet_beq_shift_<corner>_inside.sdc``
      - The constraints of each mode and corner that name cells, pins or nets inside the block
 
-Run r18 built its views from its final database, which is routed but has no timing ECO, and the
-SPEF, the Liberty models and the constraints all rest on extracted wires. The abstract and the three
-Liberty models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
-``make views`` builds, and they did in run r18.
+The views of run r18 after the Vt swap were built from its final database, and the SPEF, the
+Liberty models and the constraints all rest on extracted wires. The abstract and the three Liberty
+models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
+``make views`` builds, and they did in run r18 after the Vt swap.
 
 ``make check-views VIEWS_CORNER=ss`` reads the abstract, the Liberty model and the func constraints
 of one corner around an empty top. It checks each pin's edge and layer and the supply pins on M9,
 and compares the slack of each port group with the block's timing on its netlist. It passes when
-every port group is within 60 ps of the block's own timing. For the views of run r18 it passed at
-all three corners. A positive difference below means that the views read more slack than the block.
+every port group is within 60 ps of the block's own timing. For the views of run r18 after the Vt
+swap it passed at all three corners. A positive difference below means that the views read more
+slack than the block.
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +543,17 @@ all three corners. A positive difference below means that the views read more sl
      - Largest difference below the block
      - Source
    * - ss
-     - +39.2 ps, scan outputs, hold
+     - +39.4 ps, scan outputs, hold
      - -23.0 ps, scan outputs, setup
-     - ``make check-views``, run r18
+     - ``make check-views``, run r18 after the Vt swap
    * - tt
-     - +29.8 ps, scan outputs, hold
-     - -17.7 ps, scan outputs, setup
-     - ``make check-views``, run r18
+     - +29.9 ps, scan outputs, hold
+     - -17.8 ps, scan outputs, setup
+     - ``make check-views``, run r18 after the Vt swap
    * - ff
-     - +22.8 ps, sample inputs, setup
-     - -14.0 ps, scan outputs, setup
-     - ``make check-views``, run r18
+     - +22.7 ps, sample inputs, setup, and scan outputs, hold
+     - -14.1 ps, scan outputs, setup
+     - ``make check-views``, run r18 after the Vt swap
 
 The input checks and the output holds read more slack through the views, for the reasons given
 under Liberty models.
@@ -603,10 +603,11 @@ corner as below, and every figure that depends on an SRAM arc is an estimate.
 
 The header of each model states these derates, the mean register arrival of both clocks at that
 corner, and whether any path from or to a port passes through an SRAM. A port arc that did would
-carry no SRAM derate. In the models of run r18 no such path exists, so no arc rests on the SRAMs'
-typical view. The header counts the mean arrival from a clock port without a driver, while
-sign-off drives each clock port as the constraints do, so the header reads lower than the figure
-under Clocks (395.7 ps against 426.1 ps on ``core_clk`` at SS in run r18).
+carry no SRAM derate. In the models of run r18 after the Vt swap no such path exists, so no arc
+rests on the SRAMs' typical view. The header counts the mean arrival from a clock port without a
+driver, while sign-off drives each clock port as the constraints do, so the header reads lower than
+the figure under Clocks (397.1 ps against 427.6 ps on ``core_clk`` at SS in run r18 after the Vt
+swap).
 
 The model generator sets all derates aside, the 5% for on-chip variation too, and gives each output
 one arc, from its latest path, for setup and hold alike. The stand-alone constraints apply that 5%
@@ -621,8 +622,8 @@ Each stand-alone file is the mode's constraints as the timer held them on the fi
 that corner. Each port delay counts from the clock edge at the clock port and includes the clock
 arrival at the block's register nearest the mean, and the header gives that arrival for each
 clock. Commands that name cells, pins or nets inside the block go into the matching ``_inside``
-file instead (14 of them in run r18), so the stand-alone file reads around the Liberty model as well
-as around the netlist.
+file instead (14 of them in run r18 after the Vt swap), so the stand-alone file reads around the
+Liberty model as well as around the netlist.
 
 To time the netlist with its SPEF, read the ``_inside`` file after the stand-alone file. The block's
 own constraints (``constraints/func.sdc`` or ``constraints/shift.sdc``, which read
@@ -697,25 +698,36 @@ files below.
 Sign-off status
 ===============
 
-The block is not signed off. The whole sign-off run of run r18 was stopped before it printed its
-verdict, while its rtl check was still running. Of the checks that ended, two failed:
+The block is not yet declared signed off. Two whole sign-off runs on the final database of run r18
+after the Vt swap, the second of them ``signoff run signoff/trenchet_beq.toml -j 4 --out
+build/signoff/whole --record`` alone, printed:
 
 .. code-block:: text
 
-   FAIL  electrical   11 of 13 items passed, 369 s
-   FAIL  slack        29 of 36 items passed, 378 s
+   SIGNOFF FAIL trenchet_beq (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
 
-Slack fails on setup in func mode at SS and on hold in both modes at every corner, and electrical on
-72 slews at SS in both modes. Each of these misses is on the pending list. The passed checks are
-lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, structure,
-crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and rebuilt. The rtl check passed when it was run alone on the same
-database. The kit has no antenna rules and frozen had nothing to judge, and the run printed nothing
-for goals, levels, faults and record. The last whole run that printed its verdict was run r14's:
+The checks that passed are lock, rebuilt, size, placement, structure, design, grid, crossings,
+equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros, routing,
+constrained, exceptions, clocks, sdc, gatesim, drc, mutants and goals. The rtl check failed. The kit
+has no antenna rules, frozen had nothing to judge, and levels, faults and record did not apply.
+
+The rtl check read the next states of 20 of 13,333 registers (``acquire.stokes.cross_im`` and
+``cross_re`` bits 17 to 22, and ``sum_im`` and ``sum_re`` bit 19 of the filter branches) as
+different from the RTL. Every difference comes through registers that synthesis merged, and the
+check found no partner for 12 registers of the RTL and 170 of the netlist. The first whole run on
+the same database failed rtl in the same way and left 505 registers undecided. Run alone on run
+r18's database before the ECO, the rtl check had passed with 88 undecided. The equiv check proves
+the final netlist equal to the synthesized one, and the workload on the final netlist gave 0
+mismatches against the model (``make check-idle-power``, run r18 after the Vt swap).
+
+A third whole run on the final database passed rtl (13,283 of 13,371 next states proved, 88 on
+random cycles), so the rtl check does not give the same result on every run of this database. That
+run had a ``tool:`` row for rtl in the pending list, which stays there until a run without it
+passes, and printed:
 
 .. code-block:: text
 
-   SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -725,53 +737,59 @@ for goals, levels, faults and record. The last whole run that printed its verdic
      - Figure
      - Source
    * - Setup, func, SS
-     - -27.5 ps on 6 of 27,750 endpoints (-32.0 ps in all), from ``acquire.rls.op_issue[9]`` to
-       the MAC operand register ``acquire.rls.mac.a_re_0[14]``
-     - sign-off, run r18
+     - +10.9 ps, from ``input_stage.g_valid[4].valid_copy`` to
+       ``acquire.rls.working_im[7][9]``
+     - sign-off, run r18 after the Vt swap
    * - Setup, func, TT and FF
-     - +227.2 ps at TT and +286.5 ps at FF, from ``smp_valid`` to
+     - +233.0 ps at TT, from ``fabric.core_reset_sync.reset_sync.q[0]`` to the clock gate of
+       ``unit_gates.g_unit[2]``, and +290.9 ps at FF, from ``smp_valid`` to
        ``input_stage.g_valid[2].valid_copy``
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
    * - Setup, shift
-     - +85.1 ps at SS, from ``core_rst_n`` to ``config_regs.g_counter[2].value_q[14]``
-     - sign-off, run r18
+     - +85.6 ps at SS, from ``core_rst_n`` to ``config_regs.g_counter[2].value_q[14]``
+     - sign-off, run r18 after the Vt swap
    * - Hold, both modes
-     - -22.8 ps at SS and -16.1 ps at TT, from ``scan_in[2]`` to the scan input of
-       ``delay_line.even_q[9]``, and -9.7 ps at FF, from
-       ``acquire.rotation.dividers[0].divider.remainder[10]`` to the scan input of
-       ``tap_store.code_q[11]``. 3, 4 and 6 endpoints miss at SS, TT and FF, all of them scan
-       inputs.
-     - sign-off, run r18
+     - +18.2 ps at SS, from ``acquire.rls.cross_im[7][16]`` to
+       ``config_regs.g_window[4].word_q[5]``, +14.0 ps at TT, from ``parser.header_q[24]`` to
+       ``parser.header_q[23]``, and +9.5 ps at FF, from ``filter_unit.lms.sample_delay[1][43]``
+       to ``filter_unit.lms.sample_delay[1][29]``
+     - sign-off, run r18 after the Vt swap
    * - Port-register spread and clock slew
      - As under Clocks
-     - sign-off, runs r14 and r18
-   * - Comparison with the RTL
-     - 13,283 of 13,371 register next states proved equal, and 88 compare points rest on 64
-       random runs of 20,000 cycles, with no difference
-     - sign-off (rtl check alone), run r18
+     - sign-off, run r18 after the Vt swap
    * - Slew and capacitance
-     - 72 pins over 320 ps, worst 355.5 ps at SS, and the largest load 17.1 fF at FF against
-       23.04 fF
-     - sign-off, run r18
+     - Worst slew 313.5 ps at ``_118826_/A1`` at SS against 320 ps, and the largest load 17.2 fF
+       at ``_149327_/Y`` at FF against 23.04 fF
+     - sign-off, run r18 after the Vt swap
+   * - Static drop and power
+     - As under Supply
+     - sign-off, run r18 after the Vt swap
+   * - Comparison with the RTL
+     - 20 of 13,333 register next states differ (see above)
+     - sign-off, run r18 after the Vt swap
+   * - Cell area and die
+     - 14,276 um2 of cells in a die of 42,834 um2
+     - sign-off, run r18 after the Vt swap
    * - Routing, DRC, LVS
      - 0 routing violations, shorts or opens, and 0 DRC violations outside the 19 rules that
        stock blocks break too, on 92 of the die's 459 windows
-     - sign-off, run r18
+     - sign-off, run r18 after the Vt swap
 
-Run r18 carries the registered RLS operand selects, which take the operation-kind decode of run
-r14's worst path out of the issue cycle. Its worst setup path loses its time in its last two
-gates, which drive long routed wires, and the timing ECO sizes and buffers such gates. The ECO also
-repairs the slews and the scan hold, but no database with the ECO has been judged yet, so the views
-of run r18 come from a database with these misses. The setup miss lies inside the block, and the
-only failing port paths are the scan-input holds under Port budgets. Release 1.0 waits for SIGNOFF
-PASS, so no release has been made.
+Before the ECO, run r18 missed setup at SS by 27.5 ps, on a path that lost its time in its last two
+gates, and it had 72 slews over the limit and hold misses on scan inputs. ECO round 1 sized and
+buffered such gates and repaired every slew and hold miss on sign-off's extraction. It left one
+endpoint 0.8 ps short at SS (``tap_store.crc_q[13]`` to ``acquire.rls.working_re[7][1]``), because
+the rerouted wires of that path came out longer than the round had estimated. The Vt swap stage
+then swapped 3 cells on that path and the next one for SLVT, without routing again, and setup at
+SS rose to +10.9 ps with hold unchanged. No release run from an empty build folder has been made,
+and no release tag is set.
 
-The project's own checks passed on the final database of run r18: floorplan (22 checks), scan
-shift (17 chains), the four-state reset run (no control output unknown after 4 resets), the Vt mix
-(SLVT 15.06% of cells against 25%), idle power (14.1% of full load against 15%), and the clock tree
-at SS and FF. The clock-tree check ran there on wires estimated from placement, so its arrivals
-differ from those under Clocks. The note on the Vt mix and idle power breaks both down by unit for
-run r14 (Trenchet-BEQ Vt mix and idle power).
+The project's own checks passed on the final database of run r18 after the Vt swap: floorplan (22
+checks), scan shift (17 chains, 13,291 flops), the four-state reset run (no control output unknown
+after 4 resets), the Vt mix (SLVT 15.00% of cells against 25%), idle power (14.1% of full load
+against 15%), and the clock tree at SS and FF. The clock-tree check ran there on wires estimated
+from placement, so its arrivals differ from those under Clocks. The note on the Vt mix and idle
+power breaks both down by unit for the same database (Trenchet-BEQ Vt mix and idle power).
 
 These figures rest on estimates:
 

@@ -5,25 +5,25 @@ Trenchet-BEQ Vt mix and idle power
 ``trenchet_beq`` is built from all three threshold voltages of the ASAP7 library. The specification
 allows at most 25% of the standard cells to be SLVT, to meet the product's leakage budget, and
 holds the standard-cell power in the idle window of the workload to at most 15% of the power at
-full load. Run r18 met both limits on its final database, the routed database before the timing
-ECO. Its unit report had not ended, so the breakdowns by unit below are still run r14's.
+full load. Run r18 after the Vt swap met both limits on its final database, which is run r18's
+routed database after ECO round 1 and the Vt swap stage that put 3 cells on SLVT.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - Figure
-     - Run r18
+     - Value
      - Limit
      - Source
    * - SLVT share of the standard cells
-     - 15.06%
+     - 15.00%
      - 25%
-     - ``make check-vt-mix``, run r18
+     - ``make check-vt-mix``, run r18 after the Vt swap
    * - Idle standard-cell power, share of full load
      - 14.1%
      - 15%
-     - ``make check-idle-power``, run r18
+     - ``make check-idle-power``, run r18 after the Vt swap
 
 
 Vt mix
@@ -35,9 +35,11 @@ LVT and SLVT is left for the gates of critical paths. The mapper works against a
 derates and uncertainty. With a target it picks fast cells only where a path needs them. Without
 one it relaxed every path to the length of the slowest. Setup repair in the later stages then swaps
 the threshold voltage of cells on failing paths (2,799 of the 3,398 cells that it resized after
-placement in run r02, and 561 of 1,089 after the clock tree in run r06). Repair has no Vt budget,
-so the check alone holds the share. The runs below show how the share moved with the mapper and
-the RTL.
+placement in run r02, and 561 of 1,089 after the clock tree in run r06). After the ECO rounds the
+Vt swap stage replaces the slowest RVT or LVT cell of each path with less than 5 ps of setup slack
+at SS by the SLVT cell of the same size, which keeps every wire (3 cells in run r18 after the Vt
+swap). Neither repair nor the swap has a Vt budget, so the check alone holds the share. The runs
+below show how the share moved with the mapper and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -67,78 +69,81 @@ the RTL.
    * - r18
      - 15.06%
      - Registered RLS operand selects and queue gate enables, routed database without the ECO
+   * - r18 after the Vt swap
+     - 15.00%
+     - ECO round 1 on run r18's routed database, then 3 cells swapped to SLVT
 
 ``make final-check-vt-mix`` counts every threshold voltage on the final database with tap, fill and
 decap cells left out, and ``make report-units`` counts them by unit. It gives each flat cell the unit
-of the registers or macros that its output reaches first. On the final database of run r14 the two
-agree on every count. The table gives the check's counts on the final database of run r18.
+of the registers or macros that its output reaches first. On the final database of run r18 after the
+Vt swap the two agree on every count below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run r18, final
+   * - Run r18 after the Vt swap
      - Cells
      - Share
    * - LVT
-     - 18,319
-     - 19.4%
+     - 18,377
+     - 19.32%
    * - RVT
-     - 62,067
-     - 65.6%
+     - 62,450
+     - 65.67%
    * - SLVT
-     - 14,247
-     - 15.1%
+     - 14,269
+     - 15.00%
    * - All
-     - 94,633
+     - 95,096
      -
 
-In run r14 five units held 89% of its 14,726 SLVT cells. They are the units with multiply, square
-and accumulate paths that span a whole cycle, and setup repair swapped the threshold voltage of
-cells on those paths.
+In run r18 after the Vt swap five units hold most of the 14,269 SLVT cells. They are the units with
+multiply, square and accumulate paths that span a whole cycle, and setup repair swapped the
+threshold voltage of cells on those paths.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 14 14 18 26
 
-   * - Unit, run r14
+   * - Unit, run r18 after the Vt swap
      - Cells
      - SLVT cells
      - SLVT share of the unit
      - Share of all SLVT cells
    * - ``acquire.rls``
-     - 35,204
-     - 6,387
-     - 18.1%
-     - 43.4%
+     - 34,212
+     - 5,896
+     - 17.2%
+     - 41.3%
    * - ``acquire.stokes``
-     - 5,946
-     - 2,716
-     - 45.7%
-     - 18.4%
+     - 6,435
+     - 2,889
+     - 44.9%
+     - 20.2%
    * - ``filter_unit.filter``
-     - 19,846
-     - 2,405
-     - 12.1%
-     - 16.3%
+     - 19,691
+     - 2,276
+     - 11.6%
+     - 16.0%
    * - ``acquire.rotation``
-     - 4,714
-     - 805
-     - 17.1%
-     - 5.5%
+     - 4,661
+     - 818
+     - 17.5%
+     - 5.7%
    * - ``filter_unit.lms``
-     - 10,954
-     - 731
-     - 6.7%
-     - 5.0%
+     - 10,710
+     - 734
+     - 6.9%
+     - 5.1%
 
 The RLS holds the most SLVT cells because it is the largest unit and its MAC and scaler carry the
 complex products of the gain and inverse-correlation updates. The Stokes estimator has the highest
 share, because its power and cross products are squared and summed in one cycle. The control units
 (sequencer, configuration registers, parser, tap store, fabric side) stay between 6% and 13% SLVT.
-A cell that reaches two units at the same depth is counted in one of them (129 cells in run r14), and
-the shared trees of the scan enable and the valid copies go to the unit that holds most of their
-nearest loads.
+A cell that reaches two units at the same depth is counted in one of them (97 cells in run r18
+after the Vt swap), and the shared trees of the scan enable and the valid copies go to the unit that
+holds most of their nearest loads.
 
 
 Idle power
@@ -166,102 +171,102 @@ The sustained workload marks two windows for the power measurement.
        no burst scheduled
 
 The cycles are lines of the workload's sample file, and the times are the bench's window marks as
-the replay read them in run r18. ``make check-idle-power`` runs the workload on the final netlist,
-replays each window into a dump, and measures the standard-cell power of both windows at TT with the
-macros left out.
-
-On the final database of run r18 the check read 14.1%, from 50.04 mW of standard cells at full load
-and 7.04 mW idle, with 28.32 mW and 16.24 mW in the macros. ``make report-units`` replays both
-windows on the final database as the check does, and sums each instance's power at TT by unit, with
-the clock network apart. It had not ended on run r18's database. On the final database of run r14
-the check read 13.5%, and the report gave the figures below, whose unit sums match the design's
-totals within 0.01%.
+the replay read them in run r18 after the Vt swap. ``make check-idle-power`` runs the workload on
+the final netlist, replays each window into a dump, and measures the standard-cell power of both
+windows at TT with the macros left out. ``make report-units`` replays both windows in the same way
+and sums each instance's power at TT by unit, with the clock network apart. On the final database
+of run r18 after the Vt swap its unit sums matched the design's totals (0.00% apart).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
-   * - Run r14, TT, mW
+   * - Run r18 after the Vt swap, TT, mW
      - Full load
      - Idle
-     - Idle share
-   * - Standard cells
-     - 49.73
-     - 6.70
-     - 13.5%
-   * - Clock network part of it
-     - 23.32
-     - 5.03
-     - 21.6%
-   * - Macros (not in the limit)
-     - 28.32
-     - 16.24
-     - 57.3%
+   * - Standard cells (``make check-idle-power``)
+     - 50.075
+     - 7.043
+   * - Clock network part of it (``make report-units``)
+     - 23.687
+     - 5.399
+   * - Tree buffers and inverters
+     - 10.684
+     - 2.706
+   * - Clock gates
+     - 0.055
+     - 0.019
+   * - Internal power of the registers' clock pins
+     - 12.948
+     - 2.673
+   * - Macros, not in the limit (``make check-idle-power``)
+     - 28.322
+     - 16.236
 
-In run r14 the clock network's part was its buffers and inverters (10.55 mW at full load, 2.54 mW
-idle), its clock gates (0.05 and 0.02 mW) and the internal power of the registers' clock pins (12.72
-and 2.47 mW). Sign-off's power figure for the full-load window was 93.4 mW in run r18, a different
-measurement from the check's, with the macros and routed parasitics in it.
+The idle window drew 14.1% of the full-load standard-cell power, against the limit of 15%.
+Sign-off's power figure for the full-load window was 93.49 mW in run r18 after the Vt
+swap, a different measurement from the check's, with the macros and routed parasitics in it.
 
 Where the idle power goes
 -------------------------
 
 Between bursts the sample stream keeps running, so a valid sample arrives in every cycle of the idle
-window. In run r14 three quarters of the idle power was clocking, and the units below took 90% of
-it.
+window. In run r18 after the Vt swap 5.399 mW of the 7.043 mW drawn in the idle window was clocking,
+and the units below took most of the idle power.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 16 16 16 22
 
-   * - Unit, run r14
+   * - Unit, run r18 after the Vt swap
      - Registers
      - Idle, mW
      - Clock part, mW
      - Share of idle power
    * - ``delay_line``
      - 338
-     - 1.35
-     - 0.24
-     - 20.1%
-   * - ``fabric``
-     - 638
-     - 1.02
-     - 1.02
-     - 15.2%
-   * - Clock tree above the gates
-     - 0
-     - 0.92
-     - 0.92
-     - 13.7%
-   * - ``config_regs``
-     - 888
-     - 0.89
-     - 0.88
-     - 13.3%
+     - 1.396
+     - 0.270
+     - 19.8%
    * - ``sequencer``
      - 828
-     - 0.84
-     - 0.81
-     - 12.5%
+     - 1.098
+     - 1.071
+     - 15.6%
+   * - Clock tree above the gates
+     - 0
+     - 1.066
+     - 1.066
+     - 15.1%
+   * - ``fabric``
+     - 638
+     - 1.022
+     - 1.018
+     - 14.5%
+   * - ``config_regs``
+     - 888
+     - 0.851
+     - 0.841
+     - 12.1%
    * - ``input_stage``
      - 169
-     - 0.72
-     - 0.47
-     - 10.8%
+     - 0.660
+     - 0.448
+     - 9.4%
    * - ``parser``
      - 175
-     - 0.32
-     - 0.32
-     - 4.7%
+     - 0.307
+     - 0.305
+     - 4.4%
 
 The delay line keeps writing the stream into its three SRAMs, and the input stage registers every
-sample, so their logic switches as at full load. The fabric side, the configuration registers, the
-sequencer and the parser have no clock gate on most of their registers, so they draw the same power
-in both windows, nearly all of it in the clock pins. The gated units (filter, LMS, Stokes estimator,
-rotation solver and RLS) drew 0.26 mW together in the idle window of run r14, against 41.4 mW at
-full load. Gating the configuration registers by their write enable would be the next saving, about
-0.9 mW, and is not done.
+sample, so their logic keeps switching in the idle window (59.9% and 70.8% of their full-load
+power). The sequencer, the fabric side, the configuration registers and the parser have no clock
+gate on most of their registers, so they draw the same power in both windows, nearly all of it in
+the clock pins. The gated units (filter, LMS, Stokes estimator, rotation solver and RLS) draw
+between 0.3% and 1.9% of their full-load power in the idle window, the RLS for example 0.119 mW
+against 15.048 mW. Gating the configuration registers by their write enable would save up to their
+clock part, 0.841 mW, and is not done.
 
 Clock gates
 -----------

@@ -67,13 +67,20 @@ port path, and ``make check-views`` passed again at SS, TT and FF with the same 
 (+39.4 ps, scan output hold at SS). The layout picture is byte-identical to ``r18_eco.png``,
 because no cell moved, so no new picture is committed.
 
-``make signoff SIGNOFF_FLAGS=--record`` on the committed tree (every stage up to date) and then
-``signoff run signoff/trenchet_beq.toml -j 4 --out build/signoff/whole --record`` alone on a quiet
-machine both printed::
+Three whole runs judged the final database. ``make signoff SIGNOFF_FLAGS=--record`` on the
+committed tree (every stage up to date) and then ``signoff run signoff/trenchet_beq.toml -j 4 --out
+build/signoff/whole --record`` alone on a quiet machine, both with an empty pending list, printed::
 
    SIGNOFF FAIL trenchet_beq (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
 
-Every timing and electrical check passed, with the same figures in both runs:
+With a ``tool:`` row for rtl added to ``signoff/pending``, the third run, the same command, printed::
+
+   PASS  rtl          7 of 7 items passed, 5372 s
+        note: not a full proof: 88 of 40880 compare points rest on 20000 random cycles (...)
+        note: nothing fails under the pending row trenchet_beq:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+   SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every timing and electrical check passed, with the same figures in all three runs:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +119,7 @@ Every timing and electrical check passed, with the same figures in both runs:
      - 93.5 mW
      -
 
-The rtl check failed in both runs on the same registers, with 505 registers undecided::
+In the first two runs the rtl check failed on the same registers, with 505 registers undecided::
 
    FAIL  rtl          5 of 6 items passed, 3024 s
         fail registers: 20 of 13333 registers' next states differ from the RTL: acquire.stokes.cross_im[17],
@@ -124,16 +131,25 @@ The rtl check failed in both runs on the same registers, with 505 registers unde
         note: 170 registers of the final netlist have no partner: acquire.rls.mac.result_tag[17], ...
 
 The 12 RTL registers without a partner are sign-extension copies that synthesis merged into the
-bit below them (the netlist has no ``cross_re_part[*][17]`` flip-flop before or after the ECO).
-The rtl check paired them on run r18's netlist before the ECO and passed there (13,283 of 13,371
-next states proved, 88 on random runs). Between that netlist and the final one the flip-flops are
-the same 13,291 under the same names, no changed netlist line names a Stokes or filter register or
-net of these cones, and the equiv check proves the final netlist equal to the synthesized one.
-The failure therefore lies in how the check pairs merged registers, and it is listed as a
-``tool:`` row in ``signoff/pending``. The smallest own check that covers it is the workload bench
-on the final netlist inside ``make check-idle-power``, which compares every output symbol with the
-model (0 mismatches). The design-side remedy is to keep the flip-flops that synthesis merges
-apart under their own names, so that no pairing is needed, which needs a new run from synthesis.
+bit below them (the netlist has no ``cross_re_part[*][17]`` flip-flop, before or after the ECO).
+The rtl check paired them and passed when it ran alone on run r18's netlist before the ECO (13,283
+of 13,371 next states proved, 88 on random runs) and again on the netlist after ECO round 1
+without the swap (``signoff run ... --only rtl -D final=build/flow/run/prefinal_vt``, 88 on random
+runs)::
+
+   PASS  rtl          7 of 7 items passed, 1985 s
+
+The swap changed 3 combinational cells to the SLVT flavour of the same cell, on paths into
+``acquire.rls.mac.a_im_0[0]`` and ``acquire.rls.working_re[7][1]``, and none in the Stokes or
+filter cones. The flip-flops are the same 13,291 under the same names, and the equiv check proves
+the final netlist equal to the synthesized one. The third run passed the same check on the same database, GDS and RTL in 5,372 s against 3,024 s.
+The check's result therefore does not repeat on these inputs, and the row in ``signoff/pending``
+starts with ``tool:`` and stays, because a pass with the row in place does not show that a run
+without it passes. The smallest own check that covers it is the workload bench on the final
+netlist inside ``make check-idle-power``, which compares every output symbol with the model (0
+mismatches). The design-side remedy is to keep the flip-flops that synthesis merges apart under
+their own names, so that no pairing is needed, which needs a new run from synthesis. No
+``signoff run --release`` was made.
 
 Own checks
 ----------

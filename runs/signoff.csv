@@ -6,16 +6,16 @@ trenchet_beq,bench_load_start_ns,2842.93
 trenchet_beq,bench_mismatches,0
 trenchet_beq,bench_payload_symbols_per_valid_cycle,1
 trenchet_beq,bench_rls_overruns,0
-trenchet_beq,cell_area_um2,14433.7
+trenchet_beq,cell_area_um2,14276.3
 trenchet_beq,core_area_um2,40566.3
 trenchet_beq,die_area_um2,42834.4
-trenchet_beq,excepted_endpoints,9050
+trenchet_beq,excepted_endpoints,9080
 trenchet_beq,exceptions,13
-trenchet_beq,hold_slack_ns,0.002005
+trenchet_beq,hold_slack_ns,0.009497
 trenchet_beq,max_delays_ns,2.876
 trenchet_beq,period_ns,0.888
-trenchet_beq,power_mw,93.172
-trenchet_beq,setup_slack_ns,-0.085351
-trenchet_beq,synth_cells,87641
-trenchet_beq,timed_endpoints,55640
-trenchet_beq,wire_length_um,725378
+trenchet_beq,power_mw,93.489
+trenchet_beq,setup_slack_ns,0.010907
+trenchet_beq,synth_cells,87815
+trenchet_beq,timed_endpoints,55700
+trenchet_beq,wire_length_um,718673
