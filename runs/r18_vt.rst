@@ -160,3 +160,15 @@ reset-x PASS (4 resets), Vt mix PASS (SLVT 14,269 cells, 15.00%), idle power PAS
 idle against 50.075 mW at full load, standard cells at TT), clock tree PASS at SS and FF (on
 placement estimates). ``make report-units`` on the same database passed with 19 units and 95,096
 cells.
+
+Repeat from an empty build folder
+---------------------------------
+
+To see whether the flow repeats, ``make eco FLOW_ECO=1 FLOW_THREADS=8`` was started in a second
+checkout with an empty build folder, at commit 2a45b5a, whose flow files up to round 1 equal those
+of e215193 (run r19). Every stage key came out equal to run r18's, the synthesized netlist
+differed only in the checkout path inside its source attributes, and every database from
+``floorplan`` through ``placed``, ``cts`` and ``route_global`` was equal byte for byte, about 80
+minutes after the start. Its detailed routing was paused while sign-off ran, and the kernel then ended it for memory
+at 30 GB beside the third sign-off run, with its OOM score raised so that it would go first. It was
+not started again, because detailed routing and round 1's routing take about 8 hours here.

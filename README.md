@@ -94,7 +94,9 @@ Open:
   needs a new run from synthesis.
 - Release 1.0 needs a whole run from an empty build folder at the release commit. Synthesis to the
   routed database takes about 4.5 hours here and ECO round 1's routing took 4 h 31 min in three
-  tries, so such a run does not fit one working session, and none has ended. No tag is set.
+  tries, so such a run does not fit one working session, and none has ended. Run r19 started one
+  and reproduced every database through global route byte for byte (`runs/r18_vt.rst`) before its
+  detailed routing was ended for memory beside sign-off. No tag is set.
 - The ECO's routing stops with DRT-1231 on pins of nets that it did not touch, and the retry that
   clears the pin's cell took three tries in run r18. The cause is not found. The Vt swap stage
   routes nothing, so it closes small setup misses without this risk.
