@@ -722,8 +722,8 @@ mismatches against the model (``make check-idle-power``, run r18 after the Vt sw
 
 A third whole run on the final database passed rtl (13,283 of 13,371 next states proved, 88 on
 random cycles), so the rtl check does not give the same result on every run of this database. That
-run had a ``tool:`` row for rtl in the pending list, which stays there until a run without it
-passes, and printed:
+run had a ``tool:`` row for rtl in the pending list, which stays there until a whole run without
+it passes, and printed:
 
 .. code-block:: text
 

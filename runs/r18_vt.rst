@@ -143,7 +143,9 @@ The swap changed 3 combinational cells to the SLVT flavour of the same cell, on 
 ``acquire.rls.mac.a_im_0[0]`` and ``acquire.rls.working_re[7][1]``, and none in the Stokes or
 filter cones. The flip-flops are the same 13,291 under the same names, and the equiv check proves
 the final netlist equal to the synthesized one. The third run passed the same check on the same database, GDS and RTL in 5,372 s against 3,024 s.
-The check's result therefore does not repeat on these inputs, and the row in ``signoff/pending``
+``signoff run signoff/trenchet_beq.toml --only rtl -j 2`` alone, from a checkout of e215193 with
+an empty pending list, then passed it too (88 compare points on random runs, 1,661 s). The check's
+result therefore does not repeat on these inputs, and the row in ``signoff/pending``
 starts with ``tool:`` and stays, because a pass with the row in place does not show that a run
 without it passes. The smallest own check that covers it is the workload bench on the final
 netlist inside ``make check-idle-power``, which compares every output symbol with the model (0

@@ -30,7 +30,7 @@ path to SLVT without routing (`FLOW_ECO=1`). Figures that name another run come 
 | Throughput | 1 symbol out per valid cycle with payload | 1.0 | bench, `workload` |
 | Bit-exact to the model | no mismatch | 0 mismatches in 12 runs (18 tests), and 0 in the workload on the final netlist | bench, and `make check-idle-power` on run r18 after the Vt swap |
 | Gate-level simulation, equivalence | pass | pass | `signoff`, run r18 after the Vt swap |
-| Equal to the RTL | every register proved | failed on 20 of 13,333 next states in two whole runs and passed in the third (`tool:` row); passed alone before the ECO (13,283 of 13,371 proved, 88 on random cycles) and after ECO round 1 without the swap (88 on random cycles) | `signoff`, run r18 after the Vt swap, and `signoff --only rtl`, run r18 and run r18 after ECO round 1 |
+| Equal to the RTL | every register proved | failed on 20 of 13,333 next states in two whole runs and passed in the third and alone (`tool:` row); passed alone before the ECO (13,283 of 13,371 proved, 88 on random cycles) and after ECO round 1 without the swap (88 on random cycles) | `signoff`, run r18 after the Vt swap, and `signoff --only rtl`, run r18 and run r18 after ECO round 1 |
 | Crossings | every crossing listed and proved | pass | `signoff`, run r18 after the Vt swap |
 | Mutants caught | 85% of all, 70% of control | pass; 4 survivors, none of which a legal stimulus exposes (`runs/r18_eco.rst`) | `signoff`, run r18 after the Vt swap |
 | Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.05%; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r18 after the Vt swap |
@@ -71,10 +71,12 @@ and printed:
 SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-with the note "nothing fails under the pending row trenchet_beq:rtl:registers". `runs/signoff.csv`
+with the note "nothing fails under the pending row trenchet_beq:rtl:registers". After it,
+`signoff run signoff/trenchet_beq.toml --only rtl -j 2` alone on the same database, from a checkout
+of e215193 with an empty pending list, passed rtl as well (88 on random runs, 1,661 s). `runs/signoff.csv`
 holds the third run's figures. Since the same check gave both results on the same inputs, the row
 stays, and the workload bench on the final netlist (`make check-idle-power`, 0 mismatches against
-the model) stands in for it. The block counts as signed off once a run with the row removed passes.
+the model) stands in for it. The block counts as signed off once a whole run with the row removed passes.
 No `signoff run --release` has been made.
 
 ## What is closed and what is open
@@ -89,7 +91,7 @@ hold, slew and every other timing check of sign-off pass at every corner on the 
 every own check passes on it, and its last whole sign-off run printed SIGNOFF PASS.
 
 Open:
-- The rtl check failed twice and passed once on the final netlist (`tool:` row above). Keeping the
+- The rtl check failed twice and passed twice on the final netlist (`tool:` row above). Keeping the
   flip-flops that synthesis merges apart under their own names would leave nothing to pair, and
   needs a new run from synthesis.
 - Release 1.0 needs a whole run from an empty build folder at the release commit. Synthesis to the
