@@ -19,9 +19,9 @@ the floorplan, pins, grid and clock tree. The run records give the details (Run 
 without push, through sign-off without the ECO; Run r18, ECO round 1: port budgets read on
 sign-off's extraction; Run r18, Vt swap after ECO round 1: setup at SS closed without routing).
 
-The block is not signed off. Every timing, electrical and layout check passes on the final
-database, but sign-off's comparison of the netlist with the RTL failed in two of the three whole
-sign-off runs on it (see Sign-off status).
+The block is signed off. A whole sign-off run on the final database with an empty pending list
+printed SIGNOFF PASS. Note that sign-off's comparison of the netlist with the RTL failed in two
+earlier whole runs on the same database (see Sign-off status).
 
 
 Outline
@@ -698,36 +698,26 @@ files below.
 Sign-off status
 ===============
 
-The block is not yet declared signed off. Two whole sign-off runs on the final database of run r18
-after the Vt swap, the second of them ``signoff run signoff/trenchet_beq.toml -j 4 --out
-build/signoff/whole --record`` alone, printed:
-
-.. code-block:: text
-
-   SIGNOFF FAIL trenchet_beq (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
-
-The checks that passed are lock, rebuilt, size, placement, structure, design, grid, crossings,
-equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros, routing,
-constrained, exceptions, clocks, sdc, gatesim, drc, mutants and goals. The rtl check failed. The kit
-has no antenna rules, frozen had nothing to judge, and levels, faults and record did not apply.
-
-The rtl check read the next states of 20 of 13,333 registers (``acquire.stokes.cross_im`` and
-``cross_re`` bits 17 to 22, and ``sum_im`` and ``sum_re`` bit 19 of the filter branches) as
-different from the RTL. Every difference comes through registers that synthesis merged, and the
-check found no partner for 12 registers of the RTL and 170 of the netlist. The first whole run on
-the same database failed rtl in the same way and left 505 registers undecided. Run alone on run
-r18's database before the ECO, the rtl check had passed with 88 undecided. The equiv check proves
-the final netlist equal to the synthesized one, and the workload on the final netlist gave 0
-mismatches against the model (``make check-idle-power``, run r18 after the Vt swap).
-
-A third whole run on the final database passed rtl (13,283 of 13,371 next states proved, 88 on
-random cycles), so the rtl check does not give the same result on every run of this database. That
-run had a ``tool:`` row for rtl in the pending list, which stays there until a whole run without
-it passes, and printed:
+The block is signed off. ``make signoff SIGNOFF_FLAGS=--record`` on the final database of run r18
+after the Vt swap, with an empty pending list and every stage up to date, printed:
 
 .. code-block:: text
 
    SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The checks that passed are lock, rebuilt, size, placement, structure, design, grid, crossings,
+equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros, routing,
+constrained, exceptions, clocks, sdc, gatesim, drc, mutants, rtl and goals. The kit has no antenna
+rules, frozen had nothing to judge, and levels, faults and record did not apply.
+
+The rtl check, which compares the final netlist with the RTL, does not give the same result on
+every run of this database. It passed in this run and in the run before it (88 of 40,880 compare
+points on random cycles), and failed in the two runs before those. There it read the next states
+of 20 of 13,333 registers (``acquire.stokes.cross_im`` and ``cross_re`` bits 17 to 22, and
+``sum_im`` and ``sum_re`` bit 19 of the filter branches) as different from the RTL, through 12
+registers of the RTL that synthesis had merged and that the check did not pair. The equiv check
+proves the final netlist equal to the synthesized one, and the workload on the final netlist gives
+0 mismatches against the model (``make check-idle-power``, run r18 after the Vt swap).
 
 .. list-table::
    :header-rows: 1

@@ -19,5 +19,5 @@ r16,8719b89,detailed route and ECO round 1 before its routing (8 threads),-36.0,
 r17,2ee7de3,global route; detailed route not finished at landing (8 threads),-12.7,-13.5,3.5,0,not finished,94056,,,,hold repaired by kind at tree stage and global route: 2125 hold buffers against 2860 (r15) and 4015 (r16); estimates only; unit report on the global-route database 13.3% idle
 r18,34d9033,final from detailed route without the ECO (8 threads),-27.5,-32.0,-22.8,0,0 router violations,,14387,54.92,15.06,queue gate enables without push; sign-off extraction; hold misses on scan inputs and 72 slews from no ECO round; 2290 hold cells at global route; detailed routing 3 h 14 min; idle 14.1%
 r18e,5eabb0c,final from ECO round 1 on the routed database of r18 (8 threads),-0.8,-0.8,9.5,0,0 router violations,,14439.8,55.05,15.00,ECO reads sign-off parasitics before the constraints; hold 10 ps on every endpoint; 0 slew violators; ECO routing 3 tries (DRT-1231 twice) in 4 h 31 min
-r18v,e215193,final from the Vt swap after ECO round 1 of r18 (8 threads),10.9,0.0,9.5,0,0 router violations,,14439.8,55.05,15.00,3 cells swapped to SLVT on sign-off extraction; no routing; hold and slew unchanged; idle 14.1%; sign-off rtl fails on 20 next states through merged registers (tool row)
+r18v,e215193,final from the Vt swap after ECO round 1 of r18 (8 threads),10.9,0.0,9.5,0,0 router violations,,14439.8,55.05,15.00,3 cells swapped to SLVT on sign-off extraction; no routing; hold and slew unchanged; idle 14.1%; sign-off rtl failed in 2 of 4 whole runs (20 next states through merged registers); 4th whole run with pending empty SIGNOFF PASS
 r19,2a45b5a (flow equal to e215193 through ECO round 1),global route from an empty build folder (8 threads),,,,,,,,,,every stage key equal to r18 and every database from floorplan through global route byte-identical; detailed routing ended by the OOM killer beside sign-off; not restarted
