@@ -190,6 +190,36 @@ def standard_cell_power(text):
     return totals["Total"] - totals["Macro"] - totals["Pad"], totals["Clock"], totals["Macro"]
 
 
+def workload_builds(database, build):
+    # Write the netlist and the cell models
+    say(f"writing the netlist of {database}")
+    netlist, nets = write_netlist(database, build)
+    cells = build / "cells_verilator.v"
+    result = run([sys.executable, ROOT / "checks" / "cell_models.py", "--simulator", "verilator", "--out", cells],
+                 build / "cell_models.log", 600)
+    if result.returncode != 0 or not cells.is_file():
+        fail(f"no cell models, see {build / 'cell_models.log'}")
+    macros = sorted((ROOT / "rtl" / "macros").glob("*.sv"))
+    if len(macros) != 4:
+        fail(f"expected the four macro models in rtl/macros, found {len(macros)}")
+
+    # List the workload bench and the replay on the netlist
+    # Verilator stops with an internal error when it traces the netlist inside the bench, so the bench
+    # only records the ports and a plain replay of them on the same netlist writes the dump. The replay
+    # compares every output with the record.
+    window_source = ROOT / "checks" / "power_window.sv"
+    bind = build / "capture_bind.sv"
+    bind.write_text("bind trenchet_beq_tb power_capture capture ();\n")
+    trace_config = build / "trace.vlt"
+    trace_config.write_text('`verilator_config\ntracing_off -file "*/cells_verilator.v"\n'
+                            'tracing_off -file "*/rtl/macros/*"\n')
+    builds = [("workload", [window_source, bind, ROOT / "tb" / "trenchet_beq_tb.sv", netlist, "-v", cells] + macros,
+               ["--top-module", "trenchet_beq_tb"]),
+              ("replay", [trace_config, window_source, netlist, "-v", cells] + macros,
+               ["--top-module", "power_replay", "--trace", "--trace-underscore"])]
+    return nets, builds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default="", help="placed or final .odb of the design")
@@ -214,35 +244,11 @@ def main():
     if database.suffix != ".odb" or not database.is_file():
         fail(f"{database} is not an .odb database")
 
-    # Write the netlist and the cell models
-    say(f"writing the netlist of {database}")
-    netlist, nets = write_netlist(database, build)
-    cells = build / "cells_verilator.v"
-    result = run([sys.executable, ROOT / "checks" / "cell_models.py", "--simulator", "verilator", "--out", cells],
-                 build / "cell_models.log", 600)
-    if result.returncode != 0 or not cells.is_file():
-        fail(f"no cell models, see {build / 'cell_models.log'}")
-    macros = sorted((ROOT / "rtl" / "macros").glob("*.sv"))
-    if len(macros) != 4:
-        fail(f"expected the four macro models in rtl/macros, found {len(macros)}")
-
-    # Build the workload bench and the replay on the netlist, side by side
-    # Verilator stops with an internal error when it traces the netlist inside the bench, so the bench
-    # only records the ports and a plain replay of them on the same netlist writes the dump. The replay
-    # compares every output with the record.
-    window_source = ROOT / "checks" / "power_window.sv"
-    bind = build / "capture_bind.sv"
-    bind.write_text("bind trenchet_beq_tb power_capture capture ();\n")
-    trace_config = build / "trace.vlt"
-    trace_config.write_text('`verilator_config\ntracing_off -file "*/cells_verilator.v"\n'
-                            'tracing_off -file "*/rtl/macros/*"\n')
+    nets, builds = workload_builds(database, build)
     say(f"building the workload bench and the replay on the netlist with Verilator, {THREADS} threads")
-    workload_build = start_build("workload", [window_source, bind, ROOT / "tb" / "trenchet_beq_tb.sv", netlist,
-                                              "-v", cells] + macros, ["--top-module", "trenchet_beq_tb"], build)
-    replay_build = start_build("replay", [trace_config, window_source, netlist, "-v", cells] + macros,
-                               ["--top-module", "power_replay", "--trace", "--trace-underscore"], build)
-    finish_build("workload", workload_build, build, 1800)
-    finish_build("replay", replay_build, build, 1800)
+    started = [(name, start_build(name, sources, options, build)) for name, sources, options in builds]
+    for name, handle in started:
+        finish_build(name, handle, build, 1800)
     say("built")
 
     # Run the whole workload and record its ports

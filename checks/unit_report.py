@@ -75,28 +75,9 @@ def majority(votes):
 
 def window_dumps(database, build, given):
     # Run the workload on the database's netlist and dump each window, as the idle power check does
-    say(f"writing the netlist of {database}")
-    netlist, nets = idle_power.write_netlist(database, build)
-    cells = build / "cells_verilator.v"
-    result = idle_power.run([sys.executable, ROOT / "checks" / "cell_models.py", "--simulator", "verilator",
-                             "--out", cells], build / "cell_models.log", 600)
-    if result.returncode != 0 or not cells.is_file():
-        fail(f"no cell models, see {build / 'cell_models.log'}")
-    macros = sorted((ROOT / "rtl" / "macros").glob("*.sv"))
-    if len(macros) != 4:
-        fail(f"expected the four macro models in rtl/macros, found {len(macros)}")
+    nets, builds = idle_power.workload_builds(database, build)
 
     # Build the bench and the replay one after the other
-    window_source = ROOT / "checks" / "power_window.sv"
-    bind = build / "capture_bind.sv"
-    bind.write_text("bind trenchet_beq_tb power_capture capture ();\n")
-    trace_config = build / "trace.vlt"
-    trace_config.write_text('`verilator_config\ntracing_off -file "*/cells_verilator.v"\n'
-                            'tracing_off -file "*/rtl/macros/*"\n')
-    builds = [("workload", [window_source, bind, ROOT / "tb" / "trenchet_beq_tb.sv", netlist, "-v", cells] + macros,
-               ["--top-module", "trenchet_beq_tb"]),
-              ("replay", [trace_config, window_source, netlist, "-v", cells] + macros,
-               ["--top-module", "power_replay", "--trace", "--trace-underscore"])]
     for name, sources, options in builds:
         say(f"building the {name} on the netlist with Verilator")
         idle_power.finish_build(name, idle_power.start_build(name, sources, options, build), build, 3600)

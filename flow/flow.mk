@@ -199,7 +199,11 @@ PICTURE ?= build/picture.png
 # The cell-to-unit map that make report-units writes, to colour logic by the unit it feeds
 PICTURE_UNITS ?=
 
+# Keep the box list in the build folder, because PICTURE is often a path under runs/
+PICTURE_BOXES := $(FLOW_BUILD_ROOT)/picture.boxes
+
 .PHONY: picture
 picture:
-	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE).boxes PICTURE_UNITS=$(PICTURE_UNITS) openroad -no_init -no_splash -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(PICTURE).boxes $(PICTURE)
+	mkdir -p $(FLOW_BUILD_ROOT)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(PICTURE_BOXES) PICTURE_UNITS=$(PICTURE_UNITS) openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_BOXES) $(PICTURE)
