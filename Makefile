@@ -33,7 +33,8 @@ early: $(FLOW_BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.odb -j $(SIGNOFF_JOBS)
 
 # Continuous integration
-# The RTL checks and the flow share no files, so `make -j2 ci` runs them side by side.
+# The RTL checks and the flow share no files, so `make -j2 ci` runs them side by side. The three
+# checks of the placed design only read it, so they too run side by side, each log kept whole.
 CI_MUTANT_JOBS ?= 6
 
 ci: ci-rtl ci-flow
@@ -44,9 +45,7 @@ ci-rtl:
 
 ci-flow:
 	$(MAKE) report
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-selftest
+	$(MAKE) -j3 --output-sync=target early check-floorplan check-floorplan-selftest
 
 # Every stage with the hand-off views, the whole sign-off run and the project's own checks of the final design
 # The checks run even when the verdict fails, and the target fails if either did. SIGNOFF_FLAGS can

@@ -2,6 +2,7 @@
 # Checks against bad inputs
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -292,30 +293,37 @@ def floorplan_cases(build, database):
             (flow / name).write_text(text)
         cases.append((what, {"CHECK_DB": str(database), "CHECK_FLOW": str(flow)}, message))
 
-    for number, (what, env, message) in enumerate(cases):
+    # The cases run side by side, each on its own mutant and log, and report in their own order.
+    def one_case(number, what, env, message):
         name = f"floorplan, {what}"
         log = build / f"floorplan_{number}.log"
+        out = [f"selftest: {name}: running"]
         mutant = None
         if "MUTATION" in env:
             mutant = build / f"floorplan_{env['MUTATION']}.odb"
             made, _ = run(mutate, log.with_suffix(".mutant.log"),
                           {"CHECK_DB": str(database), "MUTANT_DB": str(mutant), **env})
             if made != 0 or not mutant.is_file():
-                wrong += 1
-                print(f"selftest: {name}: NOT RUN, the mutant could not be made, see {log.with_suffix('.mutant.log')}")
-                continue
+                return [f"selftest: {name}: NOT RUN, the mutant could not be made, see {log.with_suffix('.mutant.log')}"], 1
             env = {"CHECK_DB": str(mutant)}
-        print(f"selftest: {name}: running")
         code, lines = run(check, log, env)
         if mutant:
             mutant.unlink()
         found = [line for line in lines if ": FAIL" in line and message in line and line not in baseline]
         if code != 0 and lines and lines[-1].startswith("check-floorplan: FAIL") and found:
-            print(f"selftest: {name}: FAIL as expected ({found[0]})")
-        else:
-            wrong += 1
-            shown = lines[-1] if lines else "no output"
-            print(f"selftest: {name}: no new failure matching '{message}' ({shown}), see {log}")
+            out.append(f"selftest: {name}: FAIL as expected ({found[0]})")
+            return out, 0
+        shown = lines[-1] if lines else "no output"
+        out.append(f"selftest: {name}: no new failure matching '{message}' ({shown}), see {log}")
+        return out, 1
+
+    jobs = max(1, int(os.environ.get("SELFTEST_JOBS", "4")))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(one_case, number, *case) for number, case in enumerate(cases)]
+        for future in futures:
+            out, miss = future.result()
+            print("\n".join(out), flush=True)
+            wrong += miss
     return len(cases) + 1, wrong
 
 
