@@ -134,7 +134,7 @@ which judges the design and is required.
 | `make bench`, `make mutants` | Sign-off items on the RTL |
 | `make cases`, `make model-test` | Regenerates `tests/cases/` from the model, and runs the model's own tests |
 | `make synth`, `floorplan`, `macros`, `pins`, `pdn`, `taps`, `scan_swap`, `place_global`, `scan_stitch`, `place`, `report`, `cts`, `route_global`, `route_detail`, `final`, `gds` | One flow stage and the stages before it |
-| `make eco` | The timing ECO, up to three rounds: each takes its database through the final stage into `prefinalN/`, has sign-off extract it at SS, TT and FF, repairs on that extraction with the changed nets estimated from their placement, legalizes only new and resized cells, sizes up clock drivers over 55 ps at TT, and routes the touched nets and those of the cells beside them (`flow/eco_route`, which still clears the cells of a pin that the router finds without access and tries again). A round that finds nothing to repair passes its database on. `FLOW_ECO` (default 1) names the round that `final` takes, 0 the routed database |
+| `make eco` | The timing ECO, up to three rounds: each takes its database through the final stage into `prefinalN/`, has sign-off extract it at SS, TT and FF, repairs on that extraction with the changed nets estimated from their placement, legalizes only new and resized cells, sizes up clock drivers over 55 ps at TT, and routes the touched nets and those of the cells beside them (`flow/eco_route`). Before routing it takes the wires off every net that meets one of its pins away from all of that pin's access points (`flow/eco_access.py`), and it still clears the cells of a pin that the router finds without access and tries again. A round that finds nothing to repair passes its database on. `FLOW_ECO` (default 1) names the round that `final` takes, 0 the routed database |
 | `make eco_vt` (inside `final`) | The Vt swap after the last ECO round: sign-off's extraction of its routed result, then cells on paths with less than 5 ps of setup at SS swapped for the SLVT flavour of their own size, which keeps every pin shape and wire, so nothing is routed again; a swap that leaves less than 5 ps of hold at any corner is undone (`flow/eco_vt.tcl`) |
 | `make views` | Hand-off views under `build/views/`: GDS, abstract LEF, netlists, sign-off's SPEF of each corner, one Liberty model a corner, and stand-alone constraints for each mode and corner |
 | `make early` | `signoff run --early` on the placed database |
