@@ -771,8 +771,8 @@ buffered such gates and repaired every slew and hold miss on sign-off's extracti
 endpoint 0.8 ps short at SS (``tap_store.crc_q[13]`` to ``acquire.rls.working_re[7][1]``), because
 the rerouted wires of that path came out longer than the round had estimated. The Vt swap stage
 then swapped 3 cells on that path and the next one for SLVT, without routing again, and setup at
-SS rose to +10.9 ps with hold unchanged. No release run from an empty build folder has been made,
-and no release tag is set.
+SS rose to +10.9 ps with hold unchanged. A release run from an empty build folder (run r20) has
+started and not ended, and no release tag is set.
 
 The project's own checks passed on the final database of run r18 after the Vt swap: floorplan (22
 checks), scan shift (17 chains, 13,291 flops), the four-state reset run (no control output unknown

@@ -21,3 +21,4 @@ r18,34d9033,final from detailed route without the ECO (8 threads),-27.5,-32.0,-2
 r18e,5eabb0c,final from ECO round 1 on the routed database of r18 (8 threads),-0.8,-0.8,9.5,0,0 router violations,,14439.8,55.05,15.00,ECO reads sign-off parasitics before the constraints; hold 10 ps on every endpoint; 0 slew violators; ECO routing 3 tries (DRT-1231 twice) in 4 h 31 min
 r18v,e215193,final from the Vt swap after ECO round 1 of r18 (8 threads),10.9,0.0,9.5,0,0 router violations,,14439.8,55.05,15.00,3 cells swapped to SLVT on sign-off extraction; no routing; hold and slew unchanged; idle 14.1%; sign-off rtl failed in 2 of 4 whole runs (20 next states through merged registers); 4th whole run with pending empty SIGNOFF PASS
 r19,2a45b5a (flow equal to e215193 through ECO round 1),global route from an empty build folder (8 threads),,,,,,,,,,every stage key equal to r18 and every database from floorplan through global route byte-identical; detailed routing ended by the OOM killer beside sign-off; not restarted
+r20,4dde3f2 (ef8ecb5 from ECO round 1 routing),detailed route from an empty build folder; ECO round 1 running at landing (8 threads),50.9,0.0,-97.0,0,0 router violations,,,,,release run on a new machine; flow extraction figures before the ECO; databases through placement equal to a CI dry run byte for byte; detailed routing 12282 s with the same violations per pass as r18; 67 wire-to-pin meetings away from access points on 66 nets

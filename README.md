@@ -89,13 +89,21 @@ Open:
   synthesis merges apart under their own names would leave nothing to pair, and needs a new run
   from synthesis.
 - Release 1.0 needs a whole run from an empty build folder at the release commit. Synthesis to the
-  routed database takes about 4.5 hours here and ECO round 1's routing took 4 h 31 min in three
-  tries, so such a run does not fit one working session, and none has ended. Run r19 started one
-  and reproduced every database through global route byte for byte (`runs/r18_vt.rst`) before its
-  detailed routing was ended for memory beside sign-off. No tag is set.
-- The ECO's routing stops with DRT-1231 on pins of nets that it did not touch, and the retry that
-  clears the pin's cell took three tries in run r18. The cause is not found. The Vt swap stage
-  routes nothing, so it closes small setup misses without this risk.
+  routed database took 4 h 42 min in run r20, and ECO round 1's routing took 4 h 31 min in three
+  tries in run r18, so such a run does not fit one working session. Run r20 (`runs/r20_release.rst`)
+  started one on a new machine at commit 4dde3f2: its databases through placement equal those of a
+  CI dry run byte for byte, and its global-route figures and its detailed routing's violations
+  after each pass equal run r18's. At the landing its ECO round 1 was running, with the checkout
+  moved to ef8ecb5 for the round's routing. No release sign-off has been made and no tag is set.
+- The ECO's routing stopped with DRT-1231 on pins of nets that it did not touch, twice in run r18.
+  The router stops where one of its regions holds a wire's meeting with a pin but none of the pin's
+  access points. Run r20's routed database holds 67 meetings away from every access point, both of
+  run r18's stop pins among them, and commit ef8ecb5 takes those nets' wires off before a round is
+  routed. Whether round 1 now routes in one try has not been seen yet. The Vt swap stage routes
+  nothing, so it closes small setup misses without this risk.
+- CI is above its 20-minute aim: a dry run of `make -j2 ci` from a clone of ef8ecb5 with an empty
+  home took 1,421 s on this machine (2,022 s at 4dde3f2, before the checks of the placed database
+  ran side by side), of which synthesis and the flow to placement took 1,255 s on 8 threads.
 - The earlier stages of the flow read their constraints before the clock tree is extracted, so the
   port budgets that they repair against refer to a register chosen on other arrivals. Only the ECO
   and the Vt swap read sign-off's extraction first.
