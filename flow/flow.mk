@@ -3,6 +3,9 @@
 FLOW_BUILD_ROOT ?= build/flow
 FLOW_BUILD ?= $(FLOW_BUILD_ROOT)/run
 FLOW_THREADS ?= 8
+# Detailed routing, which the ECO rounds repeat, is most of a whole run, and its passes spread their
+# regions over threads. It has a thread count of its own, pinned like the rest.
+FLOW_ROUTE_THREADS ?= 12
 export FLOW_BUILD_ROOT FLOW_BUILD FLOW_THREADS
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
@@ -74,7 +77,7 @@ $(FLOW_BUILD)/route_global.odb: $(FLOW_BUILD)/cts.odb FORCE
 # Detailed routing
 route_detail: $(FLOW_BUILD)/routed.odb
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route_global.odb FORCE
-	$(STAGE) route_detail $@ $(FLOW_BUILD)/route_global.key flow/route_detail.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
+	FLOW_THREADS=$(FLOW_ROUTE_THREADS) $(STAGE) route_detail $@ $(FLOW_BUILD)/route_global.key flow/route_detail.tcl flow/corners.tcl flow/modes.tcl $(VIEWS) $(CONSTRAINTS)
 
 # Final database, fill and netlists
 # The key hashes the routed database itself, so any routing stage that writes it can come before.
@@ -168,7 +171,7 @@ $(FLOW_BUILD)/eco$(1)_placed.odb: $(FLOW_BUILD)/eco$(1)_parasitics/FF.spef FORCE
 
 # Route the round, again where the router finds a pin without access
 $(FLOW_BUILD)/eco$(1).odb: $(FLOW_BUILD)/eco$(1)_placed.odb FORCE
-	flow/eco_route $(FLOW_BUILD) $(1)
+	FLOW_THREADS=$(FLOW_ROUTE_THREADS) flow/eco_route $(FLOW_BUILD) $(1)
 endef
 $(eval $(call eco_round,1,$(FLOW_BUILD)/routed.odb))
 $(eval $(call eco_round,2,$(FLOW_BUILD)/eco1.odb))
