@@ -9,7 +9,12 @@ abstract and time it either with its Liberty model or with its netlist and paras
 block does at its ports is specified in the interface description (Trenchet-BEQ interface), and
 burst timing and reset lengths in the specification (Trenchet-BEQ specification).
 
-The figures in this guide come from run r18 after the Vt swap unless they name another run. Run r18
+Release 1.0 is run r21, built from an empty build folder. Its databases equal run r18's byte for
+byte up to ECO round 1's repair, its round 1 routed 46 nets otherwise, and its Vt swap swapped 3
+cells, as run r18's did. Its counts of cells and of each Vt equal run r18's; whether the same 3
+cells were swapped was not compared.
+The views and the sign-off status below come from run r21. The other figures in this guide come
+from run r18 after the Vt swap unless they name another run. Run r18
 built the block from synthesis at commit 34d9033 to a routed database. ECO round 1, with the flow of
 commit 5eabb0c (``FLOW_ECO=1``), repaired that database's slews, hold and setup, and the Vt swap
 stage of commit e215193 then swapped 3 cells of the worst setup paths for SLVT cells of the same
@@ -522,17 +527,19 @@ The views land in ``build/views/`` (``FLOW_VIEWS``).
    * - ``trenchet_beq_func_<corner>_inside.sdc``, ``trenchet_beq_shift_<corner>_inside.sdc``
      - The constraints of each mode and corner that name cells, pins or nets inside the block
 
-The views of run r18 after the Vt swap were built from its final database, and the SPEF, the
-Liberty models and the constraints all rest on extracted wires. The abstract and the three Liberty
-models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
-``make views`` builds, and they did in run r18 after the Vt swap.
+The views of release 1.0 were built from the final database of run r21, the release run, and the
+SPEF, the Liberty models and the constraints all rest on extracted wires. The abstract and the three
+Liberty models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
+``make views`` builds. The abstract is the one of run r18 after the Vt swap, and the Liberty
+models differ from run r18's by about half a picosecond on the clock arcs, since ECO round 1 routed
+46 nets otherwise in run r21 (Run r21: the release run).
 
 ``make check-views VIEWS_CORNER=ss`` reads the abstract, the Liberty model and the func constraints
 of one corner around an empty top. It checks each pin's edge and layer and the supply pins on M9,
 and compares the slack of each port group with the block's timing on its netlist. It passes when
-every port group is within 60 ps of the block's own timing. For the views of run r18 after the Vt
-swap it passed at all three corners. A positive difference below means that the views read more
-slack than the block.
+every port group is within 60 ps of the block's own timing. For the views of run r21 it passed at
+all three corners, as it did for run r18's. A positive difference below means that the views read
+more slack than the block.
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +550,17 @@ slack than the block.
      - Largest difference below the block
      - Source
    * - ss
-     - +39.4 ps, scan outputs, hold
+     - +39.3 ps, scan outputs, hold
      - -23.0 ps, scan outputs, setup
-     - ``make check-views``, run r18 after the Vt swap
+     - ``make check-views``, run r21
    * - tt
      - +29.9 ps, scan outputs, hold
      - -17.8 ps, scan outputs, setup
-     - ``make check-views``, run r18 after the Vt swap
+     - ``make check-views``, run r21
    * - ff
-     - +22.7 ps, sample inputs, setup, and scan outputs, hold
+     - +22.7 ps, sample inputs, setup
      - -14.1 ps, scan outputs, setup
-     - ``make check-views``, run r18 after the Vt swap
+     - ``make check-views``, run r21
 
 The input checks and the output holds read more slack through the views, for the reasons given
 under Liberty models.
@@ -607,7 +614,7 @@ carry no SRAM derate. In the models of run r18 after the Vt swap no such path ex
 rests on the SRAMs' typical view. The header counts the mean arrival from a clock port without a
 driver, while sign-off drives each clock port as the constraints do, so the header reads lower than
 the figure under Clocks (397.1 ps against 427.6 ps on ``core_clk`` at SS in run r18 after the Vt
-swap).
+swap; the models of run r21 read 396.8 ps).
 
 The model generator sets all derates aside, the 5% for on-chip variation too, and gives each output
 one arc, from its latest path, for setup and hold alike. The stand-alone constraints apply that 5%
@@ -698,17 +705,26 @@ files below.
 Sign-off status
 ===============
 
-The block is signed off. ``make signoff SIGNOFF_FLAGS=--record`` on the final database of run r18
-after the Vt swap, with an empty pending list and every stage up to date, printed:
+Release 1.0 is signed off. Run r21, the release run, built the block from an empty build folder,
+and ``signoff run signoff/trenchet_beq.toml --release`` on its final database, with an empty
+pending list and every stage up to date, printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS trenchet_beq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its main figures lie within the record's bounds of those of run r18 after the Vt swap (Run r21:
+the release run). The closure before it, run r18 after the Vt swap, printed with
+``make signoff SIGNOFF_FLAGS=--record``:
 
 .. code-block:: text
 
    SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The checks that passed are lock, rebuilt, size, placement, structure, design, grid, crossings,
-equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros, routing,
-constrained, exceptions, clocks, sdc, gatesim, drc, mutants, rtl and goals. The kit has no antenna
-rules, frozen had nothing to judge, and levels, faults and record did not apply.
+The checks that passed there are lock, rebuilt, size, placement, structure, design, grid,
+crossings, equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros,
+routing, constrained, exceptions, clocks, sdc, gatesim, drc, mutants, rtl and goals. The kit has no
+antenna rules, frozen had nothing to judge, and levels, faults and record did not apply.
 
 The rtl check, which compares the final netlist with the RTL, does not give the same result on
 every run of this database. It passed in this run and in the run before it (88 of 40,880 compare
@@ -771,8 +787,10 @@ buffered such gates and repaired every slew and hold miss on sign-off's extracti
 endpoint 0.8 ps short at SS (``tap_store.crc_q[13]`` to ``acquire.rls.working_re[7][1]``), because
 the rerouted wires of that path came out longer than the round had estimated. The Vt swap stage
 then swapped 3 cells on that path and the next one for SLVT, without routing again, and setup at
-SS rose to +10.9 ps with hold unchanged. A release run from an empty build folder (run r20) has
-started and not ended, and no release tag is set.
+SS rose to +10.9 ps with hold unchanged. Run r21, the release run from an empty build folder,
+repeated every stage of run r18 byte for byte up to ECO round 1's repair, routed that round in one
+try with the wires of 46 nets taken off first, and its Vt swap swapped 3 cells and left setup at
+SS at +10.4 ps on the stage's own timing of sign-off's extraction.
 
 The project's own checks passed on the final database of run r18 after the Vt swap: floorplan (22
 checks), scan shift (17 chains, 13,291 flops), the four-state reset run (no control output unknown

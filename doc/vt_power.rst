@@ -6,7 +6,13 @@ Trenchet-BEQ Vt mix and idle power
 allows at most 25% of the standard cells to be SLVT, to meet the product's leakage budget, and
 holds the standard-cell power in the idle window of the workload to at most 15% of the power at
 full load. Run r18 after the Vt swap met both limits on its final database, which is run r18's
-routed database after ECO round 1 and the Vt swap stage that put 3 cells on SLVT.
+routed database after ECO round 1 and the Vt swap stage that put 3 cells on SLVT. Run r21, the
+release run, built the block again from an empty build folder. Its databases equal run r18's up to
+ECO round 1's repair, so only the wires of that round and the 3 cells of its Vt swap can differ. On its final database ``make check-vt-mix``, ``make check-idle-power`` and
+``make report-units`` gave every figure of this note that they print as in run r18 after the Vt
+swap (SLVT 14,269 cells, 15.00%; 19 units and 95,096 cells; 50.077 mW at full load and 7.043 mW
+idle, 14.1%; every row of the power table by unit), so the figures below, which name run r18,
+hold for release 1.0 too.
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,10 @@ FLOW_BUILD_ROOT ?= build/flow
 FLOW_BUILD ?= $(FLOW_BUILD_ROOT)/run
 FLOW_THREADS ?= 8
 # Detailed routing, which the ECO rounds repeat, is most of a whole run, and its passes spread their
-# regions over threads. It has a thread count of its own, pinned like the rest. On 12 threads its
-# first pass held 27.8 GB at 30% (run r21), most of it in the allocator's per-thread heaps, against
-# 36.6 GB at the end of that pass on 8 threads (run r20), so 12 would not fit in 47 GB.
+# regions over threads. It has a thread count of its own, pinned like the rest. Run r21 stopped a
+# first try on 12 threads at 30% of the first pass, where its memory had risen faster than on 8, but
+# at equal progress the two held the same (27.8 GB and 27.7 GB at 30%): the router's memory follows
+# how much of the die it has routed, not the thread count. 12 threads were not tried further.
 FLOW_ROUTE_THREADS ?= 8
 export FLOW_BUILD_ROOT FLOW_BUILD FLOW_THREADS
 

@@ -9,67 +9,63 @@ carries payload. Each burst is acquired in its own preamble (Stokes seed) and tr
 of 64 ONUs are kept for warm starts. The block is one flat level, `trenchet_beq`, in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C), with eight SRAM macros.
 
-![Routed layout of run r18 after ECO round 1 and the Vt swap: registers coloured by the unit in their names, logic grey, fill left out, macros dark grey](runs/r18_eco.png)
+![Routed layout of run r21, the release run: registers coloured by the unit in their names, logic grey, fill left out, macros dark grey](runs/r21_final.png)
 
-**The block is signed off.** `make signoff SIGNOFF_FLAGS=--record` on the final database, with an
-empty `signoff/pending`, printed SIGNOFF PASS (see Sign-off verdict). Every timing, electrical,
-layout, power and function check passes, setup at SS included (+10.9 ps). Two earlier whole runs on
-the same inputs failed the rtl check, which compares the final netlist with the RTL, so that
-check's result is known not to repeat on this database. The figures below come from run r18 after
-the Vt swap (`runs/r18_vt.rst`): run r18 built commit 34d9033 from synthesis with
-`FLOW_THREADS=8` to a routed database, the flow of commit 5eabb0c took it through ECO round 1
-(`runs/r18_eco.rst`), and the Vt swap stage of commit e215193 swapped 3 cells on the last failing
-path to SLVT without routing (`FLOW_ECO=1`). The verdict was read at commit 40307fa, whose flow
-files equal e215193's, with the `tool:` row taken out of the pending list. Figures that name
-another run come from that run.
+**Release 1.0 is signed off.** Run r21 built the block from an empty build folder on a new machine,
+and `signoff run signoff/trenchet_beq.toml --release` on its final database, with an empty
+`signoff/pending`, printed SIGNOFF PASS (see Sign-off verdict). Every timing, electrical, layout,
+power and function check passes, setup at SS included (+10.4 ps). The release is the tag `v1.0`,
+on the commit that brings this README. The run built every stage with the flow of commit ef6497f,
+and sign-off ran at commit d772d2c, which adds the Liberty models that the run built. The commits
+after it change only comments, records and documents, so the same commands on `v1.0` give the
+same stage keys and read the same files. The figures below come from run r21
+(`runs/r21_release.rst`) unless they name another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | +10.9 ps; -0.8 ps after ECO round 1 and -27.5 ps before the ECO | `signoff`, run r18 after the Vt swap |
-| Hold, both modes | slack at least 0 at every corner | +18.2 ps at SS, +14.0 ps at TT, +9.5 ps at FF | `signoff`, run r18 after the Vt swap |
-| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met, shift +85.6 ps at SS | `signoff`, run r18 after the Vt swap |
+| Compute clock, setup | 888 ps (1.125 GHz) at SS, slack at least 0 | +10.4 ps; -1.3 ps before the Vt swap, -27.5 ps before the ECO | `signoff`, run r21 |
+| Hold, both modes | slack at least 0 at every corner | +18.0 ps at SS, +14.0 ps at TT, +9.5 ps at FF | `signoff`, run r21 |
+| Fabric clock and scan shift, setup | 2,000 ps and 10 ns | met, shift +85.1 ps at SS | `signoff`, run r21 |
 | Throughput | 1 symbol out per valid cycle with payload | 1.0 | bench, `workload` |
-| Bit-exact to the model | no mismatch | 0 mismatches in 12 runs (18 tests), and 0 in the workload on the final netlist | bench, and `make check-idle-power` on run r18 after the Vt swap |
-| Gate-level simulation, equivalence | pass | pass | `signoff`, run r18 after the Vt swap |
-| Equal to the RTL | every register proved | pass, 88 of 40,880 compare points on random cycles; two earlier whole runs on the same inputs failed on 20 of 13,333 next states | `signoff`, run r18 after the Vt swap |
-| Crossings | every crossing listed and proved | pass | `signoff`, run r18 after the Vt swap |
-| Mutants caught | 85% of all, 70% of control | pass; 4 survivors, none of which a legal stimulus exposes (`runs/r18_eco.rst`) | `signoff`, run r18 after the Vt swap |
-| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.05%; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r18 after the Vt swap |
-| SLVT share | at most 25% of cells | 15.00% (14,269 cells) | `make check-vt-mix`, run r18 after the Vt swap |
-| Idle standard-cell power | at most 15% of full load | 14.1% (7.043 against 50.075 mW at TT) | `make check-idle-power`, run r18 after the Vt swap |
-| Static IR drop | 2% per rail | pass | `signoff`, run r18 after the Vt swap |
-| Routing, DRC, LVS | clean | pass, 0 router violations | `signoff`, run r18 after the Vt swap |
-| Slew and capacitance | 320 ps, 23.04 fF | pass, worst 313.5 ps at SS and 17.2 fF at FF | `signoff`, run r18 after the Vt swap |
-| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass | `signoff`, run r18 after the Vt swap |
-| Ports | every port buffered | pass | `signoff`, run r18 after the Vt swap |
-| Hand-off views | committed LEF and Liberty equal to `make views` | pass; `make check-views` within 39.4 ps at SS, TT and FF | `signoff` (rebuilt) and `make check-views`, run r18 after the Vt swap |
-| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,291 flops flushed | `make check-scan-shift`, run r18 after the Vt swap |
-| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r18 after the Vt swap |
+| Bit-exact to the model | no mismatch | 0 mismatches in 12 runs (18 tests), and 0 in the workload on the final netlist | bench, and `make check-idle-power` on run r21 |
+| Gate-level simulation, equivalence | pass | pass | `signoff`, run r21 |
+| Equal to the RTL | every register proved | pass, 88 of 40,880 compare points on 20,000 random cycles; two whole runs on run r18's netlist failed on 20 of 13,333 next states | `signoff`, run r21 |
+| Crossings | every crossing listed and proved | pass, 548 crossings | `signoff`, run r21 |
+| Mutants caught | 85% of all, 70% of control | pass, 93.3% of all and 90.0% of control; 4 survivors, none of which a legal stimulus exposes (`runs/r18_eco.rst`) | `signoff`, run r21 |
+| Utilization and outline | 54%, 1.6:1, die at most 43,530 um2 | 55.05%; die 261.792 x 163.620 um, 1.6000:1, 42,834 um2 | `signoff` and `make check-floorplan`, run r21 |
+| SLVT share | at most 25% of cells | 15.00% (14,269 cells) | `make check-vt-mix`, run r21 |
+| Idle standard-cell power | at most 15% of full load | 14.1% (7.043 against 50.075 mW at TT) | `make check-idle-power`, run r21 |
+| Static IR drop | 2% per rail | pass, 1.06% (7.4 mV) | `signoff`, run r21 |
+| Routing, DRC, LVS | clean | pass, 0 router violations, 0 DRC violations outside the rules that stock cells break too | `signoff`, run r21 |
+| Slew and capacitance | 320 ps, 23.04 fF | pass, worst 307.8 ps at SS and 17.1 fF at FF | `signoff`, run r21 |
+| Clock tree | port registers within 44.4 ps of the mean, clock slew 60 ps at TT | pass, port skew 22.8 ps at SS | `signoff`, run r21 |
+| Ports | every port buffered | pass | `signoff`, run r21 |
+| Hand-off views | committed LEF and Liberty equal to `make views` | pass; `make check-views` within 39.3 ps at SS, 29.9 ps at TT and 22.7 ps at FF | `signoff` (rebuilt) and `make check-views`, run r21 |
+| Scan | 16 core chains and 1 fabric chain, each flushed | 17 chains, 13,291 flops flushed | `make check-scan-shift`, run r21 |
+| Reset with no unknown control output | none unknown | none after 4 resets | `make check-reset-x`, run r21 |
 
 
 ## Sign-off verdict
 
-`make signoff SIGNOFF_FLAGS=--record` at commit 40307fa, with the `tool:` row taken out of the
-pending list, which left it empty, and every stage up to date on the final database of run r18 after the Vt swap, printed:
+`signoff run signoff/trenchet_beq.toml -j 4 --out build/signoff/whole --release` at commit d772d2c,
+with an empty pending list and every stage of run r21 up to date, printed:
 
 ```
-SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS trenchet_beq: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-The kit has no antenna rules, the configuration freezes nothing, no macro is a hardened block, no
-fault is listed, and the record item writes `runs/signoff.csv` without a comparison. The rtl check
-passed in 4,899 s with 88 of 40,880 compare points resting on random cycles. Every own check of
-`make final-checks` then passed on the same database.
+The kit has no antenna rules, the configuration freezes nothing, no macro is a hardened block, and
+no fault is listed. The record item compared the run's main figures with `runs/signoff.csv`, which
+holds those of run r18 after the Vt swap. It passed, 22 of 22 items, since every main figure lies within its bounds (setup at SS +10.4 ps
+against +10.9 ps, hold +9.5 ps against +9.5 ps, power 93.49 mW as before). The rtl check passed in
+3,287 s, with 88 of 40,880 compare points resting on 20,000 random cycles, as in run r18's passing
+runs. The run took 55 min on 4 jobs. This is the
+`signoff run` that `make signoff SIGNOFF_FLAGS=--release` makes. Its other half, `make -k
+final-checks`, ran on the same database beside the views and passed every own check.
 
-This was the fourth whole run on these inputs. The first two, with an empty pending list, printed
-`SIGNOFF FAIL trenchet_beq (not signed off): 28 passed; failed: rtl`. Their rtl check read 20 next
-states as different (`acquire.stokes.cross_re/cross_im[17..22]` and the filter branches'
-`sum_re/sum_im[19]`), through 12 RTL registers without a partner, which are sign-extension copies
-that synthesis merged into the bit below, and left 505 registers undecided in 3,024 s. The third,
-with a `tool:` row for rtl in the pending list, passed rtl in 5,372 s and printed SIGNOFF PASS, and
-the check passed alone on the same database with an empty list (1,661 s). The fourth removed the
-row. The runs record (`runs/r18_vt.rst`) gives each run. `runs/signoff.csv` holds the figures of
-the fourth run, which equal the third's. No `signoff run --release` has been made.
+Run r18 after the Vt swap, the database of the closure before the release, printed SIGNOFF PASS
+with 29 checks passed in the last of four whole runs, and its rtl check failed in two of them
+(`runs/r18_vt.rst`): the check's result is known not to repeat on the same database.
 
 ## What is closed and what is open
 
@@ -78,32 +74,26 @@ with its tests (`doc/design_review.rst`), the bit-exact model, the full RTL at `
 testbench with its 12 runs, the constraints of both modes, the integration guide
 (`doc/integration.rst`) and the note on the Vt mix and idle power (`doc/vt_power.rst`), and the flow
 from synthesis to GDS with the hand-off views (`make views`, checked by `make check-views`, with the
-LEF and Liberty committed in `views/`, equal to those built from run r18 after the Vt swap). Setup,
-hold, slew and every other timing check of sign-off pass at every corner on the final database,
-every own check passes on it, and a whole sign-off run with an empty pending list printed SIGNOFF
-PASS.
+LEF and Liberty committed in `views/`, equal to those built from run r21). Setup, hold, slew and
+every other timing check of sign-off pass at every corner on the final database of run r21, every
+own check passes on it, and the release run of sign-off with an empty pending list printed SIGNOFF
+PASS. The whole release took 4 h 20 min on this machine, from synthesis to the views; ECO round 1
+routed in one try, so the DRT-1231 stops of run r18 did not come back after the access-point fix.
 
 Open:
-- The rtl check failed in two of four whole runs on the final netlist and passed in the other two
-  (Sign-off verdict). The cause was not looked for inside the check. Keeping the flip-flops that
-  synthesis merges apart under their own names would leave nothing to pair, and needs a new run
-  from synthesis.
-- Release 1.0 needs a whole run from an empty build folder at the release commit. Synthesis to the
-  routed database took 4 h 42 min in run r20, and ECO round 1's routing took 4 h 31 min in three
-  tries in run r18, so such a run does not fit one working session. Run r20 (`runs/r20_release.rst`)
-  started one on a new machine at commit 4dde3f2: its databases through placement equal those of a
-  CI dry run byte for byte, and its global-route figures and its detailed routing's violations
-  after each pass equal run r18's. At the landing its ECO round 1 was running, with the checkout
-  moved to ef8ecb5 for the round's routing. No release sign-off has been made and no tag is set.
-- The ECO's routing stopped with DRT-1231 on pins of nets that it did not touch, twice in run r18.
-  The router stops where one of its regions holds a wire's meeting with a pin but none of the pin's
-  access points. Run r20's routed database holds 67 meetings away from every access point, both of
-  run r18's stop pins among them, and commit ef8ecb5 takes those nets' wires off before a round is
-  routed. Whether round 1 now routes in one try has not been seen yet. The Vt swap stage routes
-  nothing, so it closes small setup misses without this risk.
+- The rtl check failed in two of four whole runs on run r18's final netlist and passed in the other
+  two, and in the release run (Sign-off verdict). The cause was not looked for inside the check.
+  Keeping the flip-flops that synthesis merges apart under their own names would leave nothing to
+  pair, and needs a new run from synthesis.
+- Detailed routing holds about 40 GB at its peak, three quarters of it in the allocator's
+  per-thread heaps, growing with the share of the die routed and not with the thread count (run
+  r21). Whether that is live routed data or freed space that the allocator keeps was not read, and
+  whether the router's result repeats on 12 threads was not tried. A second run as large cannot go
+  beside it on this machine of 47 GB.
 - CI is above its 20-minute aim: a dry run of `make -j2 ci` from a clone of ef8ecb5 with an empty
-  home took 1,421 s on this machine (2,022 s at 4dde3f2, before the checks of the placed database
-  ran side by side), of which synthesis and the flow to placement took 1,255 s on 8 threads.
+  home took 1,421 s on the machine of run r20, of which synthesis and the flow to placement took
+  1,255 s on 8 threads, and CI passed in 1,444 s on a8fb5bc. This machine ran the same stages in
+  about half the time (run r21), but no CI run has been timed on it.
 - The earlier stages of the flow read their constraints before the clock tree is extracted, so the
   port budgets that they repair against refer to a register chosen on other arrivals. Only the ECO
   and the Vt swap read sign-off's extraction first.
@@ -113,8 +103,8 @@ Open:
   the unit-gate reset term is guarded only by the four-state check (finding 19).
 - `make check-clock-tree` times the final database on placement estimates, because no SPEF is given
   to it. Sign-off's clock figures come from extracted wires.
-- The views' Liberty models read up to 39.4 ps more slack at the ports than the block's own timing
-  (run r18 after the Vt swap; 36.4 ps in run r14), because `write_timing_model` leaves out the
+- The views' Liberty models read up to 39.3 ps more slack at the ports than the block's own timing
+  (run r21; 39.4 ps in run r18 after the Vt swap), because `write_timing_model` leaves out the
   derates, so `make check-views` allows 60 ps.
 
 ## RTL freeze
@@ -154,5 +144,7 @@ which judges the design and is required.
 
 Each stage writes its database under `build/flow/` and runs again only when the content of its
 inputs changes. `build/` may be a link to a scratch disk. The flow runs on 8 threads
-(`FLOW_THREADS`), and its results repeat at a fixed thread count. `runs/` holds the run table
+(`FLOW_THREADS`, and `FLOW_ROUTE_THREADS` for detailed routing and the ECO rounds' routing), and its
+results repeat at a fixed thread count: every database of run r21 that run r20 also wrote is equal
+to it byte for byte. `runs/` holds the run table
 (`runs/runs.csv`) and a record of each run that decided something.
