@@ -93,7 +93,8 @@ Open:
 - CI is above its 20-minute aim: a dry run of `make -j2 ci` from a clone of ef8ecb5 with an empty
   home took 1,421 s on the machine of run r20, of which synthesis and the flow to placement took
   1,255 s on 8 threads, and CI passed in 1,444 s on a8fb5bc. This machine ran the same stages in
-  about half the time (run r21), but no CI run has been timed on it.
+  about half the time (run r21), and a dry run of `.ci/run` from a clone of fa0d6ca with an empty
+  home passed in 1,292 s on it, the flow to placement sharing the cores with the mutants.
 - The earlier stages of the flow read their constraints before the clock tree is extracted, so the
   port budgets that they repair against refer to a register chosen on other arrivals. Only the ECO
   and the Vt swap read sign-off's extraction first.
