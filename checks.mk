@@ -38,17 +38,21 @@ POWER_DB ?= $(firstword $(wildcard $(FINAL_DB)) $(PLACED_DB))
 check-idle-power:
 	python3 -u checks/idle_power.py $(POWER_DB) --build $(CHECKS_BUILD)/idle_power
 
-# Insertion delay and skew of each clock at the slow and the fast corner, on the final database once it
-# exists, else on the clock tree stage's; without CLOCK_SPEF the parasitics are placement estimates
-# Both corners run even when the first fails.
+# Insertion delay and skew of each clock at each corner of CLOCK_CORNERS, on the final database once it
+# exists, else on the clock tree stage's. Without CLOCK_SPEF the parasitics are placement estimates. A %
+# in CLOCK_SPEF stands for the corner's name in lower case, so that each corner reads its own file, and
+# the check fails on a file that leaves a driven net without parasitics. Every corner runs even when
+# one fails.
 CLOCK_DB ?= $(firstword $(wildcard $(FINAL_DB)) $(CTS_DB))
 CLOCK_SPEF ?=
+CLOCK_CORNERS ?= SS TT FF
 
 .PHONY: check-clock-tree
 check-clock-tree:
 	status=0; \
-	for corner in SS FF; do \
-	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCK_SPEF) \
+	for corner in $(CLOCK_CORNERS); do \
+	  spef='$(CLOCK_SPEF)'; spef=$${spef//'%'/$${corner,,}}; \
+	  CHECK_DB=$(CLOCK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
 	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
@@ -80,6 +84,7 @@ SELFTEST_ONLY ?=
 check-selftest:
 	python3 -u checks/selftest.py $(if $(SELFTEST_ONLY),--only $(SELFTEST_ONLY)) \
 	  $(if $(wildcard $(POWER_DB)),--power-db $(POWER_DB)) $(if $(wildcard $(CLOCK_DB)),--clock-db $(CLOCK_DB)) \
+	  $(if $(and $(filter $(FINAL_DB),$(CLOCK_DB)),$(wildcard $(FLOW_VIEWS)/trenchet_beq_ss.spef)),--clock-spef $(FLOW_VIEWS)/trenchet_beq_ss.spef) \
 	  $(if $(wildcard $(FLOW_VIEWS)/trenchet_beq_ss.lib),--views $(FLOW_VIEWS) --views-build $(FLOW_BUILD))
 
 # Cells, Vt mix and standard-cell power of both workload windows by unit, on the final database
@@ -114,5 +119,8 @@ final-check-vt-mix:
 final-check-idle-power:
 	$(MAKE) check-idle-power POWER_DB=$(FINAL_DB)
 
+# The final design's clock tree is timed on sign-off's extraction of it, which `make views` copies. The
+# check builds nothing: a missing file fails it, and so does one of an older database, whose nets
+# no longer match.
 final-check-clock-tree:
-	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL_DB)
+	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_VIEWS)/trenchet_beq_%.spef

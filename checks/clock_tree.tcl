@@ -45,6 +45,37 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
     fail "could not read $::env(CHECK_SPEF): $message"
   }
+
+  # A SPEF of another database leaves nets without parasitics, which OpenSTA then times as bare pins.
+  # Only a net that drives nothing has no wire to extract, so the unannotated drivers must be exactly
+  # the drivers of nets without a load.
+  tee -quiet -variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "could not read the parasitic annotation report: [string trim $annotation]"
+  }
+  set loadless 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$drivers > 0 && $loads == 0} {
+      incr loadless
+    }
+  }
+  puts "check-clock-tree: $unannotated unannotated and $partial partly annotated drivers, $loadless nets drive nothing"
+  if {$unannotated != $loadless || $partial != 0} {
+    fail "$::env(CHECK_SPEF) leaves [expr {$unannotated - $loadless}] driven nets and $partial partly without parasitics, so it is not this database's extraction"
+  }
 } else {
   puts "check-clock-tree: note: no SPEF given, so the figures rest on parasitics estimated from placement"
   source $platform/setRC.tcl

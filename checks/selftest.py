@@ -368,7 +368,18 @@ def check_cases(build):
     ]
 
 
-def clock_tree_cases(build, clock_db):
+def cut_spef(spef, cut):
+    # Keep the header, the name map and the first half of the nets, ending on a whole net, so that the
+    # file still reads and leaves the other half of the nets without parasitics
+    lines = spef.read_text().splitlines(keepends=True)
+    starts = [number for number, line in enumerate(lines) if line.startswith("*D_NET")]
+    if len(starts) < 2:
+        return None
+    cut.write_text("".join(lines[:starts[len(starts) // 2]]))
+    return cut
+
+
+def clock_tree_cases(build, clock_db, clock_spef=None):
     # Small trees first, then mutants of the real database, each of which must fail for its own reason
     (build / "clock.sdc").write_text(CLOCK_SDC)
     print("selftest: placing two small clock trees")
@@ -389,6 +400,14 @@ def clock_tree_cases(build, clock_db):
     clock_db = Path(clock_db).resolve()
     cases.append(("clock-tree, real tree at SS", "PASS", check, {"CHECK_DB": str(clock_db), "CHECK_CORNER": "SS"}))
     cases.append(("clock-tree, real tree at FF", "PASS", check, {"CHECK_DB": str(clock_db), "CHECK_CORNER": "FF"}))
+    if clock_spef:
+        clock_spef = Path(clock_spef).resolve()
+        cut = cut_spef(clock_spef, build / "clock_half.spef") if clock_spef.is_file() else None
+        cases.append(("clock-tree, real tree at SS on its extraction", "PASS", check,
+                      {"CHECK_DB": str(clock_db), "CHECK_CORNER": "SS", "CHECK_SPEF": str(clock_spef)}))
+        cases.append(("clock-tree, real tree at SS on half of its extraction", "FAIL", check,
+                      {"CHECK_DB": str(clock_db), "CHECK_CORNER": "SS", "CHECK_SPEF": str(cut)},
+                      "not this database's extraction"))
     mutate = ["openroad", "-no_init", "-no_splash", "-exit", build / "clock_mutant.tcl"]
     (build / "clock_mutant.tcl").write_text(CLOCK_MUTANT_TCL)
     for mutation, what, message in CLOCK_MUTANTS:
@@ -505,6 +524,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power-db", help="placed or final database of the real design, for the idle power cases")
     parser.add_argument("--clock-db", help="database of the real design with its clock tree, for the clock tree cases")
+    parser.add_argument("--clock-spef", help="slow-corner SPEF of the clock tree database, for the cases on extracted wires")
     parser.add_argument("--floorplan-db", help="placed database of the real design, for the floorplan cases; "
                         "defaults to the idle power database")
     parser.add_argument("--views", help="hand-off views folder with the slow and fast corners, for the view cases")
@@ -520,7 +540,7 @@ def main():
     if not arguments.only:
         cases += check_cases(build)
     if arguments.only in (None, "clock-tree"):
-        cases += clock_tree_cases(build, arguments.clock_db)
+        cases += clock_tree_cases(build, arguments.clock_db, arguments.clock_spef)
     if arguments.only in (None, "idle-power"):
         cases += idle_power_cases(build, arguments.power_db)
     if arguments.only in (None, "views"):

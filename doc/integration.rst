@@ -304,18 +304,65 @@ on ``core_clk`` and 324 on ``fab_clk`` sit on port paths.
 
 In shift mode the arrivals are the same and the port registers are held within 500 ps of the mean.
 
-The worst setup skew between two registers on extracted wires is not recorded yet. ``make views``
-writes the mean register arrival of both clocks into the header of each corner's Liberty model and
-constraints (see Hand-off views). The clock-tree check prints, at SS and FF, the earliest, mean and
-latest arrival at the flops, clock gates and SRAMs of each clock and its worst setup skew. Give it
-the extracted wires, because without ``CLOCK_SPEF`` it uses wires estimated from placement, as it
-does in ``make final-checks``. The second command below gives the same figures at TT.
+``make views`` writes the mean register arrival of both clocks into the header of each corner's
+Liberty model and constraints (see Hand-off views). The clock-tree check prints, at SS, TT and FF,
+the earliest, mean and latest arrival at the flops, clock gates and SRAMs of each clock and its worst
+setup skew between two registers. In ``make final-checks`` it reads sign-off's extraction of each
+corner, as ``make views`` copies it, and fails on a file that leaves a driven net without
+parasitics. On the final database of run r21 (the same database as run r23), on those files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 34
+
+   * - Clock, registers
+     - Corner
+     - Arrival, earliest / mean / latest
+     - Worst setup skew
+     - Its two ends
+   * - ``core_clk``, 12,963
+     - SS
+     - 425.1 / 460.3 / 535.6 ps
+     - 363.1 ps
+     - ``input_stage.g_valid[4].valid_copy`` (460.9 ps) to the clock pin of the
+       gate of unit 1 (124.8 ps)
+   * - ``core_clk``
+     - TT
+     - 312.6 / 337.9 / 408.3 ps
+     - 273.6 ps
+     - the same kind of path
+   * - ``core_clk``
+     - FF
+     - 249.3 / 270.0 / 337.0 ps
+     - 223.4 ps
+     - ``sequencer.input_phase_q[3]`` (272.9 ps) to the gate of unit 1 (76.5 ps)
+   * - ``fab_clk``, 338
+     - SS
+     - 105.6 / 110.1 / 113.6 ps
+     - 75.7 ps
+     - ``fabric.request_fifo.write_gray[0]`` to ``fabric.request_fifo.storage[4][16]``
+   * - ``fab_clk``
+     - TT
+     - 76.7 / 80.3 / 83.3 ps
+     - 72.1 ps
+     - the same kind of path
+   * - ``fab_clk``
+     - FF
+     - 61.0 / 64.1 / 66.8 ps
+     - 69.9 ps
+     - the same path
+
+The skew figures include the clock uncertainty (27 ps on ``core_clk``, 60 ps on ``fab_clk``). The
+worst ``core_clk`` skew is the one between a register and the unit clock gates, which sit near the
+root of the tree; the paths into the gates' enables are timed with it. The check's arrivals are late
+arrivals under the constraints' derates (5% late on cells and wires), and they read about 8% above
+sign-off's figures in the table above (460.3 ps against 427.6 ps mean at SS, on databases of two
+runs); the cause of the rest of the gap was not read, and the table above stays the reference for
+the mean arrival. To give the same figures for another database:
 
 .. code-block:: shell
 
-   make check-clock-tree CLOCK_DB=build/final/trenchet_beq.odb CLOCK_SPEF=build/views/trenchet_beq_ss.spef
-   CHECK_DB=build/final/trenchet_beq.odb CHECK_CORNER=TT CHECK_SPEF=build/views/trenchet_beq_tt.spef \
-     openroad -no_init -no_splash -exit checks/clock_tree.tcl
+   make check-clock-tree CLOCK_DB=build/final/trenchet_beq.odb CLOCK_SPEF=build/views/trenchet_beq_%.spef
 
 
 Port budgets
@@ -796,7 +843,7 @@ The project's own checks passed on the final database of run r18 after the Vt sw
 checks), scan shift (17 chains, 13,291 flops), the four-state reset run (no control output unknown
 after 4 resets), the Vt mix (SLVT 15.00% of cells against 25%), idle power (14.1% of full load
 against 15%), and the clock tree at SS and FF. The clock-tree check ran there on wires estimated
-from placement, so its arrivals differ from those under Clocks. The note on the Vt mix and idle
+from placement; it now reads sign-off's extraction (Clocks). The note on the Vt mix and idle
 power breaks both down by unit for the same database (Trenchet-BEQ Vt mix and idle power).
 
 These figures rest on estimates:

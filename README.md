@@ -87,6 +87,10 @@ every other timing check of sign-off pass at every corner on the final database 
 own check passes on it, and the release run of sign-off with an empty pending list printed SIGNOFF
 PASS. The whole release took 4 h 20 min on this machine, from synthesis to the views; ECO round 1
 routed in one try, so the DRT-1231 stops of run r18 did not come back after the access-point fix.
+The clock-tree check of `make final-checks` times the final database at SS, TT and FF on sign-off's
+extraction of each corner, as `make views` copies it, and fails on a file that leaves a driven net
+without parasitics (on half of run r21's extraction it failed, 48,127 nets short); on run r21's
+final database it passed at all three corners (doc/integration.rst, Clocks, gives its figures).
 
 Open:
 - The rtl check failed in two of four whole runs on run r18's final netlist and passed in the other
@@ -117,8 +121,6 @@ Open:
   `doc/plan.rst` gives the corrected size.
 - The RLS keeps the inverse correlation as two 3x3 blocks (`doc/design_review.rst`, finding 5), and
   the unit-gate reset term is guarded only by the four-state check (finding 19).
-- `make check-clock-tree` times the final database on placement estimates, because no SPEF is given
-  to it. Sign-off's clock figures come from extracted wires.
 - The views' Liberty models read up to 39.3 ps more slack at the ports than the block's own timing
   (run r21; 39.4 ps in run r18 after the Vt swap), because `write_timing_model` leaves out the
   derates, so `make check-views` allows 60 ps.
