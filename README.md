@@ -90,7 +90,7 @@ routed in one try, so the DRT-1231 stops of run r18 did not come back after the 
 The clock-tree check of `make final-checks` times the final database at SS, TT and FF on sign-off's
 extraction of each corner, as `make views` copies it, and fails on a file that leaves a driven net
 without parasitics (on half of run r21's extraction it failed, 48,127 nets short); on run r21's
-final database it passed at all three corners (doc/integration.rst, Clocks, gives its figures).
+final database it passed at all three corners (the integration guide, Clocks, gives its figures).
 
 Open:
 - The rtl check failed in two of four whole runs on run r18's final netlist and passed in the other
