@@ -356,9 +356,9 @@ The skew figures include the clock uncertainty (27 ps on ``core_clk``, 60 ps on 
 worst ``core_clk`` skew is the one between a register and the unit clock gates, which sit near the
 root of the tree; the paths into the gates' enables are timed with it. The check's arrivals are late
 arrivals under the constraints' derates (5% late on cells and wires), and they read about 8% above
-sign-off's figures in the table above (460.3 ps against 427.6 ps mean at SS, on databases of two
-runs); the cause of the rest of the gap was not read, and the table above stays the reference for
-the mean arrival. To give the same figures for another database:
+sign-off's: on this same database sign-off's mean ``core_clk`` arrival at SS is 427.2 ps (run r23)
+against the check's 460.3 ps. The derate accounts for 5%; the cause of the rest was not read, and
+sign-off's figures stay the reference for the mean arrival. To give the same figures for another database:
 
 .. code-block:: shell
 
