@@ -24,3 +24,4 @@ r19,2a45b5a (flow equal to e215193 through ECO round 1),global route from an emp
 r20,4dde3f2 (ef8ecb5 from ECO round 1 routing),detailed route from an empty build folder; ECO round 1 running at landing (8 threads),50.9,0.0,-97.0,0,0 router violations,,,,,release run on a new machine; flow extraction figures before the ECO; databases through placement equal to a CI dry run byte for byte; detailed routing 12282 s with the same violations per pass as r18; 67 wire-to-pin meetings away from access points on 66 nets
 r21,ef6497f (views of d772d2c; sign-off at d772d2c),release run from an empty build folder through ECO round 1 and the Vt swap (8 threads),10.4,0.0,9.5,0,0 router violations,95096,14276.3,55.05,15.00,every database through ECO round 1's repair equal to r20's byte for byte; detailed routing 5685 s; ECO routing 1 try (46 nets cleared) in 3755 s; signoff --release SIGNOFF PASS (30 passed) with the record item passing; idle 14.1%
 r22,1947a1a and d89686a (r21's flow; d89686a mirrors in a stage of its own),placement and detailed routing repeated on run r21's inputs; two CI dry runs (8 threads),,,,,0 router violations,,,,,no new layout; the old placement stage wrote 4066fdb0 (one cell mirrored the other way) against r21's d024fee0; a clean clone of d89686a wrote r21's placed d024fee0, cts 7b856539 and route_global eb5430cb; detailed routing from r21's global route wrote r21's routed database 3b865d04 (peak 39.9 GB of live data by the allocator's statistics); CI dry runs 1202 s (1947a1a) and 873 s (d89686a)
+r23,9193594 (flow of d89686a),make signoff SIGNOFF_FLAGS=--release on a copy of run r21's build folder: scan stitch to detailed routing rerun; ECO; Vt swap; final and views up to date (8 threads),10.4,0.0,9.5,0,0 router violations,95096,14276.3,55.05,15.00,placed d024fee0; cts 7b856539; route_global eb5430cb; routed 3b865d04 all equal to r21's; detailed routing 5446 s (peak 39.7 GB); signoff --release SIGNOFF PASS (29 passed; lock N/A in the clone's folder; passes from the checkout); every figure equal to r21's; rtl passed (88 random points); own checks pass; idle 14.1%

@@ -26,8 +26,14 @@ flow does not always repeat its database: a day later, on the same inputs, it tu
 other way, because OpenROAD's mirroring step orders nets by their addresses in memory. Since commit
 d89686a, mirroring runs in a stage of its own on the database read fresh, and a clean clone of it
 wrote run r21's databases byte for byte from placement through global routing, and detailed
-routing from that global route wrote run r21's routed database. The ECO round, the Vt swap, the
-views and sign-off were not run again at this commit; their inputs are run r21's.
+routing from that global route wrote run r21's routed database. Run r23 (`runs/r23_head_repeat.rst`)
+took commit 9193594, which has that flow, through `make signoff SIGNOFF_FLAGS=--release` on a copy
+of run r21's build folder: `make` reran scan stitching through detailed routing, whose databases
+came out equal to run r21's, found the ECO round, the Vt swap, the final database and the views up
+to date on that routed database, and sign-off printed SIGNOFF PASS with every figure of the table
+below unchanged (29 passed, with the lock item not applicable in the clone's folder, where it finds
+no limits; from the project's checkout it passes). To repeat the release, build a commit from
+d89686a on; `v1.0` keeps the old placement stage.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -105,15 +111,16 @@ Open:
   threads it was not tried.
 - The release flow's placement stage can write another database on the same inputs (run r22): one
   cell of 95,143 turned the other way in a process whose allocation history differed. Commit
-  d89686a cures that cause and repeats run r21 up to the routed database; the stages after it were
-  not run again at this commit. No other stage was read for the same fault, and a `make signoff` of
-  `v1.0` itself may not repeat run r21.
+  d89686a cures that cause, and with it the flow repeated run r21 through sign-off (run r23), but
+  run r23 began from a copy of run r21's build folder, so the stages before scan stitching and the
+  ECO round's routing were not run again with this flow. No other stage was read for the same
+  fault, and a `make signoff` of `v1.0` itself may not repeat run r21.
 - CI time follows this machine's speed, which moved by about a third within one session (run
   r22): a dry run of `.ci/run` from a clone of 1947a1a with an empty home passed in 1,202 s in the
   slower hours, and one of d89686a in 873 s two hours later, within its 20-minute aim. Landed CI
-  took 1,242 s on bc7375b, before the scan stitch (91 s to 2 s) and the grid check (118 s) left the
-  path to the placed database. The flow to placement is most of it, and runs on one thread for most
-  of its time.
+  took 1,242 s on bc7375b, and 937 s on 9193594, after the scan stitch (91 s to 2 s) and the grid
+  check (118 s) left the path to the placed database. The flow to placement is most of it, and runs
+  on one thread for most of its time, so a slow hour can still take it past the aim.
 - The earlier stages of the flow read their constraints before the clock tree is extracted, so the
   port budgets that they repair against refer to a register chosen on other arrivals. Only the ECO
   and the Vt swap read sign-off's extraction first.
