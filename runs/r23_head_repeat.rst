@@ -146,5 +146,8 @@ Times
 ``make signoff SIGNOFF_FLAGS=--release`` took 3 h 22 min 31 s, from 08:56 to 12:19: 2 h 12 min
 of flow stages, about 54 min of sign-off and about 17 min of own checks after it.
 
+A dry run of ``.ci/run`` from a clone of 7e1b493 (the clock-tree change) with an empty home passed
+in 979 s, after sign-off, with the clock-tree self-test running beside it for its first minutes.
+
 No layout picture is committed with this run: its final database is run r21's, whose picture is
 ``runs/r21_final.png``.
