@@ -147,7 +147,8 @@ Times
 of flow stages, about 54 min of sign-off and about 17 min of own checks after it.
 
 A dry run of ``.ci/run`` from a clone of 7e1b493 (the clock-tree change) with an empty home passed
-in 979 s, after sign-off, with the clock-tree self-test running beside it for its first minutes.
+in 979 s, after sign-off, with the clock-tree self-test running beside it for about ten of its
+minutes.
 
 No layout picture is committed with this run: its final database is run r21's, whose picture is
 ``runs/r21_final.png``.
