@@ -86,7 +86,7 @@ Sign-off
    PASS  mutants      2 of 2 items passed, 2351 s
    PASS  rtl          7 of 7 items passed, 3214 s
            note: not a full proof: 88 of 40880 compare points rest on 20000 random cycles (...)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the lock item found no locked limits beside the clone, so nothing was compared)
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS trenchet_beq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
