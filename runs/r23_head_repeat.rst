@@ -95,9 +95,8 @@ r21 passed it (30 passed). ``signoff run signoff/trenchet_beq.toml --only lock``
 own checkout then printed ``PASS lock 2 of 2 items passed``. Every figure of the report equals run
 r21's: setup +10.4 ps at SS (func) and +85.1 ps (shift), hold +18.0, +14.0 and +9.5 ps at SS, TT
 and FF, port skew 22.8 ps, clock slew 37.6 ps at TT, static drop 1.06%, power 93.49 mW, wire
-length 718,692 um, 0 router and 0 DRC violations. The rtl check passed, as in run r21, with the
-same 88 compare points on random cycles; it is the third whole run in a row on this final database
-in which it passed.
+length 718,692 um, 0 router and 0 DRC violations. The rtl check passed, as in run r21's release
+run on the same final database, with the same 88 compare points on random cycles.
 
 Own checks
 ----------
