@@ -15,7 +15,9 @@ module beq_filter_branch #(
 );
 
   localparam int GROUPS = (TAPS + 1) / 2;
-  localparam int GROUP_WIDTH = 19;
+  // One complex tap product lies in [-130,944, 131,072], since both parts of a tap reach -512 and both
+  // parts of a sample -128, and the sum of two lies in [-261,888, 262,144], which needs 20 signed bits.
+  localparam int GROUP_WIDTH = 20;
   localparam int PRODUCT_WIDTH = GROUP_WIDTH;
 
   logic bank_clk;
@@ -112,7 +114,7 @@ module beq_filter_branch #(
   // Form the tap products in carry-save form
   // The samples are the Booth multipliers and the taps the multiples, so the tap register drives only
   // row selects. The last row adds back the ones dropped by negating rows. Sum and carry words are exact
-  // modulo 2^PRODUCT_WIDTH, which holds any sum of two tap products.
+  // modulo 2^PRODUCT_WIDTH, which holds the sum of the two tap products of a group.
   logic [PRODUCT_WIDTH-1:0] product_re_sum   [TAPS];
   logic [PRODUCT_WIDTH-1:0] product_re_carry [TAPS];
   logic [PRODUCT_WIDTH-1:0] product_im_sum   [TAPS];
