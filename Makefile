@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/trenchet_beq.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all cases model-test bench mutants early ci ci-rtl ci-flow signoff final-checks clean
+.PHONY: all cases model-test bench mutants coverage early ci ci-rtl ci-flow signoff final-checks clean
 
 all: report
 
@@ -24,6 +24,9 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/coverage
 
 include flow/flow.mk
 include checks.mk
@@ -44,6 +47,7 @@ ci: ci-rtl ci-flow
 
 ci-rtl:
 	$(MAKE) bench
+	$(MAKE) coverage
 	$(MAKE) mutants SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
 
 ci-flow:
