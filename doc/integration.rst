@@ -467,8 +467,8 @@ At power-up, follow this sequence:
 #. Assert ``core_rst_n`` and ``fab_rst_n``, in any order.
 #. Hold each for at least its minimum length while both clocks run.
 #. Release them in any order.
-#. Keep ``smp_valid`` at 0 until three ``core_clk`` cycles after ``core_rst_n`` rises. The first
-   valid sample after that has input index 0.
+#. Keep ``smp_valid`` at 0 at the first three ``core_clk`` edges after ``core_rst_n`` rises. The
+   first valid sample may be taken at the fourth edge, and it has input index 0.
 #. Send on ``ctl_in`` once ``ctl_in_ready`` rises, two to three ``fab_clk`` edges after the later
    of the two reset ports.
 #. Write every tap-store slot that a descriptor may load warm, by a write-back or by SLOT_WRITE,

@@ -185,9 +185,10 @@ integer.
    * - 63:56
      - ``yo_q``, Y odd sample, quadrature
 
-Keep ``smp_valid`` at 0 while ``core_rst_n`` is low and in the first three ``core_clk`` cycles after
+Keep ``smp_valid`` at 0 while ``core_rst_n`` is low and at the first three ``core_clk`` edges after
 it rises, because the synchronized reset releases two to three edges after the port. A sample
-offered while that reset is active is dropped. The first valid sample after it has input index 0.
+offered while that reset is active is dropped. The first valid sample may be taken at the fourth
+``core_clk`` edge after ``core_rst_n`` rises, and it has input index 0.
 
 
 Symbol stream
@@ -232,7 +233,10 @@ in progress.
 
 The block handles one request packet at a time, in arrival order, and writes its whole response
 before it takes the next packet. Responses therefore come back in request order. A response that
-you do not take stalls the request stream behind it once the FIFOs are full (8 words each way).
+you do not take stalls the request stream behind it. While ``ctl_out_ready`` stays at 0, the block
+offers one response word and holds 8 more in its response FIFO. The request whose response does not
+fit whole then waits, and the block takes 9 more request words behind it before ``ctl_in_ready``
+falls. A run of one-word REG_READ requests, for example, stops after the 14th.
 
 Request packets
 ---------------
@@ -484,9 +488,10 @@ descriptor. The horizon check rejects a descriptor whose start is more than 2^20
 after it.
 
 Accepted descriptors wait in a queue of 4, and each entry is freed one step before its start. While
-the queue is full, the parser holds the next descriptor, and ``ctl_in_ready`` falls once the words
-behind it have filled the 8-word request FIFO. Every packet behind the held descriptor, a register
-read among them, is answered only after the queue frees an entry.
+the queue is full, the parser holds the next descriptor, and ``ctl_in_ready`` falls once 9 words
+behind it have been taken (8 in the request FIFO and one in the parser's input register). Every
+packet behind the held descriptor, a register read among them, is answered only after the queue
+frees an entry.
 
 
 Tap store
@@ -653,9 +658,10 @@ that was in a FIFO is lost. The fabric side keeps its packet framing.
 * If a request packet was open on ``ctl_in`` at the reset, the block takes and drops every further
   ``ctl_in`` word up to and including the next word with ``ctl_in_last``. A packet that had not started
   is delivered normally.
-* If a response was open on ``ctl_out``, counting a word still offered, the block first sends the
-  error word 0xF00000FF with ``ctl_out_last`` set, and then new responses. It may send it while the
-  compute domain is still in reset. A word already offered stays on the port until it is taken.
+* If a response was cut, so that the last word taken or still offered on ``ctl_out`` lacks
+  ``ctl_out_last``, the block first sends the error word 0xF00000FF with ``ctl_out_last`` set, and
+  then new responses. It may send it while the compute domain is still in reset. A word already
+  offered stays on the port until it is taken.
 
 Reset of the fabric domain alone
 --------------------------------

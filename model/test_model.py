@@ -162,8 +162,35 @@ def test_warm_order():
     check("first output at its fixed valid count", counts[0] == first_count, f"{counts[0]} vs {first_count}")
 
 
+# Warm read a few steps after a write-back of the same slot
+
+def test_write_back_step_order():
+    seed = 23
+    onu = 0x11
+    first = 300
+    preload = ideal_entry(seed, onu, error=0.3)
+
+    # The write-back acts at the step of t0+1,598+L and the warm read at t0'+36, which meet at a gap of 1,514.
+    for gap in (1513, 1514, 1521, 1522):
+        plans = [BurstPlan(onu, first, beq.MIN_PAYLOAD), BurstPlan(onu, first + BURST + gap, beq.MIN_PAYLOAD)]
+        total = plans[1].start + BURST + beq.OUT_LAT + 10
+        samples = with_gaps(Channel(seed).stream(total, plans))
+        packets = beq.window_writes(beq.pack_slot(preload)) + [beq.slot_write(1)]
+        packets.append(beq.descriptor(onu, 1, False, True, plans[0].start, plans[0].length))
+        packets.append(beq.descriptor(onu, 1, True, False, plans[1].start, plans[1].length))
+        result = beq.Block().run(samples, packet_items(packets))
+        earlier, later = result.bursts
+        check(f"gap {gap}: the first burst changes the entry", earlier.acc_final != preload)
+        if gap < 1514:
+            check(f"gap {gap}: warm read one step before the write-back loads the older entry", later.entry == preload)
+        else:
+            check(f"gap {gap}: warm read at or after the write-back's step loads its accumulators",
+                  later.entry == earlier.acc_final)
+
+
 def main():
-    for test in (test_crc, test_descriptor_checks, test_timeline, test_packets, test_window_and_queue, test_warm_order):
+    for test in (test_crc, test_descriptor_checks, test_timeline, test_packets, test_window_and_queue, test_warm_order,
+                 test_write_back_step_order):
         print(f"test {test.__name__}", flush=True)
         test()
     if failures:

@@ -23,6 +23,8 @@ WARM_READ = PREAMBLE + P
 QUEUE_DEPTH = 4
 
 # Tap-store accesses in core_clk cycles after the line of the sample whose step starts them
+# These clocks place a burst access against SLOT_READ and SLOT_WRITE. Burst accesses among themselves go in the
+# order of their steps, so a warm read waits for a write-back of the same or an earlier step.
 WARM_READ_CLOCKS = 2
 WRITE_BACK_CLOCKS = 10
 
@@ -227,6 +229,7 @@ class Block:
 
         self.events = []
         self.sequence = 0
+        self.write_backs = []
         self.bursts = []
         self.rejected = []
         self.symbols = []
@@ -298,6 +301,7 @@ class Block:
             self.warm_read(cycle, event[1])
         elif kind == "write_back":
             burst = event[1]
+            self.write_backs = [entry for entry in self.write_backs if entry[2] is not burst]
             self.store[burst.slot] = pack_slot(burst.acc_final, 1)
         elif kind == "release":
             self.queue.remove(event[1])
@@ -453,6 +457,13 @@ class Block:
     # Burst datapath
 
     def warm_read(self, cycle, burst):
+        # wait behind write-backs of earlier or equal steps
+        step = burst.start + WARM_READ
+        waiting = [landed for index, landed, _ in self.write_backs if index <= step]
+        if waiting:
+            self.schedule(max(waiting), 1, ("warm_read", burst))
+            return
+
         warm_acc = None
         if burst.warm:
             word = self.store[burst.slot]
@@ -487,5 +498,8 @@ class Block:
                 self.symbols.append((count, burst.onu, pack_symbol(output)))
 
         if burst.writeback:
-            delayed = first + burst.length - 1 + WB
-            self.schedule(self.after(delayed + DL - 1, WRITE_BACK_CLOCKS), 0, ("write_back", burst))
+            step = first + burst.length - 1 + WB + DL - 1
+            landed = self.after(step, WRITE_BACK_CLOCKS)
+            if landed is not None:
+                self.write_backs.append((step, landed, burst))
+                self.schedule(landed, 0, ("write_back", burst))
