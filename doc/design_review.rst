@@ -95,8 +95,8 @@ First review
      - At ``TAPS = 3`` the units add up to about 54,000 cells before buffers, and the planned cell
        area of 7,000 um2 was too small for about 7,000 scan flops.
      - Serious
-     - ``TAPS`` stays at 3 when the first count is above 50,000, the planned size is corrected, and
-       the area is derived from the flop count.
+     - ``TAPS`` stays at 3 when the first count is above 50,000, the miss of the planned size is
+       listed as open, and the area is derived from the flop count.
      - Cell counts of every placed run in ``runs/``, last run r05 (88,522 synthesized, 94,880
        placed)
    * - 12

@@ -192,15 +192,16 @@ Units and pipeline
 
 The planned total is about 54,000 cells before clock-tree, hold and fan-out buffers, which bring the
 placed count to about 57,000 to 60,000. ``TAPS`` may be raised to 4 or 5 only if the placed count at
-3 lands below the planned 50,000 cells. If it lands above, ``TAPS`` stays at 3 and the planned size
-is corrected to the placed count (see Sizes and margins). Nothing is padded or cut to reach a size.
+3 lands below the planned 50,000 cells. If it lands above, ``TAPS`` stays at 3. Nothing is padded or
+cut to reach a size.
 
 The first synthesis of the whole block (ASAP7 RVT at the slow corner, macros and clock gates as black
 boxes) gave 85,058 cells and 10,610 flops flat, before clock-tree, hold and fan-out buffers. The flow's
 own synthesis, with Booth multipliers, the three threshold voltages and a 600 ps mapping target,
 gives 88,522 cells and 13,237 flops for the pipelined RTL, and the placed design of run r05 holds
-94,880 cells. That is well above the plan's 50,000, so ``TAPS`` stays at 3 and the planned size is
-corrected to about 95,000 placed cells. The table gives the count by unit from a synthesis that keeps the hierarchy (88,670 cells in
+94,880 cells. That is well above the planned 50,000, so ``TAPS`` stays at 3. The size limit of
+sign-off (1.5 times the planned size, 75,000 synthesized cells) is missed, and the miss is listed as
+open until an architectural change brings the count down. The table gives the count by unit from a synthesis that keeps the hierarchy (88,670 cells in
 all).
 
 .. list-table::
