@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=tracking",
-      "+test=registers,window",
+      "+test=registers,window,corner",
       "+test=warm_fail",
       "+test=descriptors,counters",
       "+test=reset_core +seed=1",

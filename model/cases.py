@@ -46,10 +46,13 @@ class Case:
         self.variants = []
         self.info = {}
         self.line_of = []
+        self.from_channel = True
 
-    def stream(self, total, plans, **gaps):
+    def stream(self, total, plans, words=None, **gaps):
         self.plans = plans
-        words = self.channel.stream(total, plans)
+        self.from_channel = words is None
+        if words is None:
+            words = self.channel.stream(total, plans)
         self.samples = with_gaps(words, self.seed, **gaps)
         self.line_of = [line for line, (valid, _) in enumerate(self.samples) if valid]
 
@@ -412,7 +415,34 @@ def after_reset():
     return case
 
 
-CASES = [workload, gaps, tracking, registers, window, warm_fail, descriptors, counters, after_reset]
+def corner():
+    case = Case("corner", 20)
+    plan = BurstPlan(0xF1, 400, beq.MIN_PAYLOAD)
+    total = plan.start + BURST + beq.OUT_LAT + 20
+
+    # Every tap at -512-512j meets every sample at -128-128j, so the two products of a tap group sum to
+    # 2^18 j, the largest group sum there is. The training and the guard symbol ahead of it are zero, which
+    # leaves the warm entry unchanged.
+    corner_sample = beq.pack_sample(-128 - 128j, -128 - 128j, -128 - 128j, -128 - 128j)
+    words = [0] * total
+    for index in range(plan.start, total):
+        if not plan.start + beq.PREAMBLE - 1 <= index < plan.start + beq.PREAMBLE + beq.TRAINING:
+            words[index] = corner_sample
+
+    # Hold the stream back until the slot and the descriptor are in, even with slow packets.
+    case.stream(total, [plan], words=words, lead=300)
+
+    # store the corner taps with a fresh check code
+    taps = [(-(1 << 17), -(1 << 17))] * (4 * beq.TAPS)
+    case.load_slot(0, beq.pack_slot(taps) & ((1 << 433) - 1))
+    case.send(beq.reg_write(beq.REG_STEP, 15))
+    case.send(beq.descriptor(plan.onu, 0, True, False, plan.start, plan.length))
+    case.wait(len(case.samples))
+    case.read_counters()
+    return case
+
+
+CASES = [workload, gaps, tracking, registers, window, warm_fail, descriptors, counters, after_reset, corner]
 
 
 # Run and write
@@ -420,6 +450,8 @@ CASES = [workload, gaps, tracking, registers, window, warm_fail, descriptors, co
 def symbol_errors(case, result):
     errors = 0
     checked = 0
+    if not case.from_channel:
+        return errors, checked
     x, y, _, _ = case.channel.symbols(len(case.line_of), case.plans)
     for burst in result.bursts:
         if case.channel.levels.get(burst.onu, 1.0) <= SILENT:

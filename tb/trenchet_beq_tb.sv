@@ -1446,7 +1446,7 @@ module trenchet_beq_tb;
       "reset_cdc": run_reset_cdc();
       "queue_read": run_queue_read();
       "reset_check": run_reset_check();
-      "gaps", "tracking", "window", "warm_fail", "descriptors", "counters": run_case(name);
+      "gaps", "tracking", "window", "warm_fail", "descriptors", "counters", "corner": run_case(name);
       default: check_failed({"unknown test ", name});
     endcase
   endtask
