@@ -74,11 +74,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=tracking",
+      "+test=gaps +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=tracking +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,window,corner",
-      "+test=warm_fail",
-      "+test=descriptors,counters",
+      "+test=warm_fail +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=descriptors,counters +verilator+rand+reset+2 +verilator+seed+19",
       "+test=reset_core +seed=1",
       "+test=reset_fab +seed=2",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
