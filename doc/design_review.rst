@@ -71,7 +71,7 @@ First review
      - The synchronized reset is ORed into every clock-gate enable, and each reset has a minimum
        length in cycles of its own clock.
      - ``check-reset-x`` (four-state Icarus), ``+test=reset_core``, ``+test=reset_fab``,
-       ``+test=reset_both``
+       ``+test=reset_both``, and the four bench runs from random register states (finding 19)
    * - 8
      - The fabric stream had no framing, so a reset of one domain in mid-packet left the parser one
        word out of step for good.
@@ -191,8 +191,14 @@ These were found while testing and constraining the design.
        still high. The filter gate's term showed only from 2 of 12 random start states, so the bench
        alone does not guard the fix of finding 7.
      - Minor
-     - None in the design. The four-state reset simulation is the check that holds it.
-     - ``check-reset-x`` (not yet running on the whole design)
+     - None in the design. Four bench runs start from a random register state, so that a unit gate
+       left closed through the power-up reset shows in the first burst. The four-state check does
+       not hold the term, since X edges reach the gated registers without it.
+     - ``+test=gaps``, ``+test=tracking``, ``+test=warm_fail`` and ``+test=descriptors,counters``
+       with Verilator seeds 4, 7, 13 and 19. Without the term in all three unit gates, or in the
+       filter or acquisition gate alone, each of them fails. Without the delay-line gate's term
+       alone, all 12 runs passed at 30 seeds each, because valid steps flush that gate's registers
+       before the payload reads them. The mutants check keeps that mutant as a survivor.
    * - 20
      - Each reset port gates ``ctl_in_ready``, and ``fab_rst_n`` also ``ctl_out_valid``, without a
        register, so a reset can change these outputs at any point of a ``fab_clk`` cycle. The
