@@ -1920,35 +1920,35 @@ MACRO trenchet_beq
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER LVTP ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER RVTN ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER RVTP ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER SLVTN ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER SLVTP ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M1 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M2 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M3 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M4 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M5 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M6 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M7 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M8 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
     LAYER M9 ;
-     RECT  0 0 261.792 162.869 ;
+     RECT  0 0 261.792 162.509 ;
   END
 END trenchet_beq
 END LIBRARY
