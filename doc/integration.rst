@@ -9,24 +9,20 @@ abstract and time it either with its Liberty model or with its netlist and paras
 block does at its ports is specified in the interface description (Trenchet-BEQ interface), and
 burst timing and reset lengths in the specification (Trenchet-BEQ specification).
 
-Release 1.0 is run r21, built from an empty build folder. Its databases equal run r18's byte for
-byte up to ECO round 1's repair, its round 1 routed 46 nets otherwise, and its Vt swap swapped 3
-cells, as run r18's did. Its counts of cells and of each Vt equal run r18's; whether the same 3
-cells were swapped was not compared.
-The views and the sign-off status below come from run r21. The other figures in this guide come
-from run r18 after the Vt swap unless they name another run. Run r18
-built the block from synthesis at commit 34d9033 to a routed database. ECO round 1, with the flow of
-commit 5eabb0c (``FLOW_ECO=1``), repaired that database's slews, hold and setup, and the Vt swap
-stage of commit e215193 then swapped 3 cells of the worst setup paths for SLVT cells of the same
-size, which keeps every wire. The result is the final database, and the LEF and Liberty files
-committed in ``views/`` were built from it. Both steps change only cells on failing paths and keep
-the floorplan, pins, grid and clock tree. The run records give the details (Run r18: queue gates
-without push, through sign-off without the ECO; Run r18, ECO round 1: port budgets read on
-sign-off's extraction; Run r18, Vt swap after ECO round 1: setup at SS closed without routing).
+The views come from run r24, built from an empty build folder at commit d7a5623, whose filter keeps
+the sum of each pair of tap products in 20 bits. Its ECO round 1 repaired the routed database's
+slews, hold and setup on sign-off's extraction, and the Vt swap stage then swapped 30 cells of the
+worst setup paths for SLVT cells of the same size, which keeps every wire. Both steps change only
+cells on failing paths and keep the floorplan, pins, grid and clock tree. The run record gives the
+details (Run r24: the filter's 20-bit tap-pair sums, from an empty build folder).
+The views, the port-group comparison, the clock-tree figures and the sign-off status below come from
+run r24. The other figures come from run r18 after the Vt swap unless they name another run (run
+r21 is release 1.0). Those runs built the flow on the RTL with 19-bit tap-pair sums, so their figures
+describe a block with 72 fewer scan flops and slightly other wires.
 
-The block is signed off. A whole sign-off run on the final database with an empty pending list
-printed SIGNOFF PASS. Note that sign-off's comparison of the netlist with the RTL failed in two
-earlier whole runs on the same database (see Sign-off status).
+The block is not signed off. Sign-off's size item fails, because the synthesized netlist holds more
+cells than 1.5 times the planned 50,000. Every other check of sign-off passed on run r24's final
+database (see Sign-off status).
 
 
 Outline
@@ -309,7 +305,7 @@ Liberty model and constraints (see Hand-off views). The clock-tree check prints,
 the earliest, mean and latest arrival at the flops, clock gates and SRAMs of each clock and its worst
 setup skew between two registers. In ``make final-checks`` it reads sign-off's extraction of each
 corner, as ``make views`` copies it, and fails on a file that leaves a driven net without
-parasitics. On the final database of run r21 (the same database as run r23), on those files:
+parasitics. On the final database of run r24, on those files:
 
 .. list-table::
    :header-rows: 1
@@ -320,45 +316,45 @@ parasitics. On the final database of run r21 (the same database as run r23), on 
      - Arrival, earliest / mean / latest
      - Worst setup skew
      - Its two ends
-   * - ``core_clk``, 12,963
+   * - ``core_clk``, 13,035
      - SS
-     - 425.1 / 460.3 / 535.6 ps
-     - 363.1 ps
-     - ``input_stage.g_valid[4].valid_copy`` (460.9 ps) to the clock pin of the
-       gate of unit 1 (124.8 ps)
+     - 420.3 / 481.2 / 582.7 ps
+     - 382.5 ps
+     - ``input_stage.g_valid[4].valid_copy`` (476.8 ps) to the clock pin of the
+       gate of unit 1 (121.3 ps)
    * - ``core_clk``
      - TT
-     - 312.6 / 337.9 / 408.3 ps
-     - 273.6 ps
-     - the same kind of path
+     - 307.9 / 352.1 / 445.8 ps
+     - 287.2 ps
+     - the same path
    * - ``core_clk``
      - FF
-     - 249.3 / 270.0 / 337.0 ps
-     - 223.4 ps
-     - ``sequencer.input_phase_q[3]`` (272.9 ps) to the gate of unit 1 (76.5 ps)
+     - 243.6 / 280.6 / 369.6 ps
+     - 234.4 ps
+     - ``sequencer.input_active_q`` (281.6 ps) to the gate of unit 1 (74.3 ps)
    * - ``fab_clk``, 338
      - SS
-     - 105.6 / 110.1 / 113.6 ps
-     - 75.7 ps
-     - ``fabric.request_fifo.write_gray[0]`` to ``fabric.request_fifo.storage[4][16]``
+     - 105.0 / 109.0 / 112.6 ps
+     - 76.2 ps
+     - ``fabric.request_fifo.read_pointer_sync.q[2]`` to ``fabric.request_fifo.storage[5][16]``
    * - ``fab_clk``
      - TT
-     - 76.7 / 80.3 / 83.3 ps
-     - 72.1 ps
-     - the same kind of path
+     - 77.0 / 79.7 / 82.5 ps
+     - 72.0 ps
+     - the same path
    * - ``fab_clk``
      - FF
-     - 61.0 / 64.1 / 66.8 ps
-     - 69.9 ps
-     - the same path
+     - 61.5 / 63.7 / 66.1 ps
+     - 69.7 ps
+     - the same kind of path
 
 The skew figures include the clock uncertainty (27 ps on ``core_clk``, 60 ps on ``fab_clk``). The
 worst ``core_clk`` skew is the one between a register and the unit clock gates, which sit near the
 root of the tree; the paths into the gates' enables are timed with it. The check's arrivals are late
 arrivals under the constraints' derates (5% late on cells and wires), and they read about 8% above
-sign-off's: on this same database sign-off's mean ``core_clk`` arrival at SS is 427.2 ps (run r23)
-against the check's 460.3 ps. The derate accounts for 5%; the cause of the rest was not read, and
-sign-off's figures stay the reference for the mean arrival. To give the same figures for another database:
+sign-off's: on run r21's final database sign-off's mean ``core_clk`` arrival at SS is 427.2 ps (run
+r23) against the check's 460.3 ps. The derate accounts for 5%; the cause of the rest was not read,
+and sign-off's figures stay the reference for the mean arrival. To give the same figures for another database:
 
 .. code-block:: shell
 
@@ -574,18 +570,15 @@ The views land in ``build/views/`` (``FLOW_VIEWS``).
    * - ``trenchet_beq_func_<corner>_inside.sdc``, ``trenchet_beq_shift_<corner>_inside.sdc``
      - The constraints of each mode and corner that name cells, pins or nets inside the block
 
-The views of release 1.0 were built from the final database of run r21, the release run, and the
-SPEF, the Liberty models and the constraints all rest on extracted wires. The abstract and the three
-Liberty models are also kept in ``views/`` in the repository. Sign-off checks that they equal what
-``make views`` builds. The abstract is the one of run r18 after the Vt swap, and the Liberty
-models differ from run r18's by about half a picosecond on the clock arcs, since ECO round 1 routed
-46 nets otherwise in run r21 (Run r21: the release run).
+The views were built from the final database of run r24, and the SPEF, the Liberty models and the
+constraints all rest on extracted wires. The abstract and the three Liberty models are also kept in
+``views/`` in the repository. Sign-off checks that they equal what ``make views`` builds.
 
 ``make check-views VIEWS_CORNER=ss`` reads the abstract, the Liberty model and the func constraints
 of one corner around an empty top. It checks each pin's edge and layer and the supply pins on M9,
 and compares the slack of each port group with the block's timing on its netlist. It passes when
-every port group is within 60 ps of the block's own timing. For the views of run r21 it passed at
-all three corners, as it did for run r18's. A positive difference below means that the views read
+every port group is within 60 ps of the block's own timing. For the views of run r24 it passed at
+all three corners, as it did for those of runs r18 and r21. A positive difference below means that the views read
 more slack than the block.
 
 .. list-table::
@@ -597,17 +590,17 @@ more slack than the block.
      - Largest difference below the block
      - Source
    * - ss
-     - +39.3 ps, scan outputs, hold
-     - -23.0 ps, scan outputs, setup
-     - ``make check-views``, run r21
+     - +38.0 ps, sample inputs, setup
+     - -21.8 ps, control outputs, setup
+     - ``make check-views``, run r24
    * - tt
-     - +29.9 ps, scan outputs, hold
-     - -17.8 ps, scan outputs, setup
-     - ``make check-views``, run r21
+     - +29.4 ps, sample inputs, setup
+     - -15.9 ps, scan outputs, setup
+     - ``make check-views``, run r24
    * - ff
-     - +22.7 ps, sample inputs, setup
-     - -14.1 ps, scan outputs, setup
-     - ``make check-views``, run r21
+     - +24.0 ps, sample inputs, setup
+     - -13.8 ps, scan outputs, setup
+     - ``make check-views``, run r24
 
 The input checks and the output holds read more slack through the views, for the reasons given
 under Liberty models.
@@ -752,30 +745,24 @@ files below.
 Sign-off status
 ===============
 
-Release 1.0 is signed off. Run r21, the release run, built the block from an empty build folder,
-and ``signoff run signoff/trenchet_beq.toml --release`` on its final database, with an empty
-pending list and every stage up to date, printed:
+The block is not signed off. Run r24 built it from an empty build folder, and ``signoff run
+signoff/trenchet_beq.toml --record`` on its final database, with every stage up to date, printed:
 
 .. code-block:: text
 
-   SIGNOFF PASS trenchet_beq: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF OPEN trenchet_beq (not signed off): 28 passed; open: size; not applicable: frozen, antenna, levels, faults, record
 
-Its main figures lie within the record's bounds of those of run r18 after the Vt swap (Run r21:
-the release run). The closure before it, run r18 after the Vt swap, printed with
-``make signoff SIGNOFF_FLAGS=--record``:
-
-.. code-block:: text
-
-   SIGNOFF PASS trenchet_beq: 29 passed; not applicable: frozen, antenna, levels, faults, record
-
-The checks that passed there are lock, rebuilt, size, placement, structure, design, grid,
-crossings, equiv, lvs, power, bench, coverage, electrical, parasitics, slack, corners, ir, macros,
-routing, constrained, exceptions, clocks, sdc, gatesim, drc, mutants, rtl and goals. The kit has no
-antenna rules, frozen had nothing to judge, and levels, faults and record did not apply.
+The one open item is size: the synthesized netlist holds 82,193 cells, buffers and ties aside,
+against 75,000 (1.5 times the planned 50,000), and the miss stands in ``signoff/pending``. Every
+timing, electrical, layout, power and function check passed. At SS, setup in the func mode has
++5.4 ps and in the shift mode +32.7 ps, and hold has +13.3 ps at SS, +15.5 ps at TT and +4.7 ps at
+FF. The table below gives the paths of run r18 after the Vt swap, whose sign-off printed SIGNOFF
+PASS on the RTL with 19-bit tap-pair sums against the earlier planned size.
 
 The rtl check, which compares the final netlist with the RTL, does not give the same result on
-every run of this database. It passed in this run and in the run before it (88 of 40,880 compare
-points on random cycles), and failed in the two runs before those. There it read the next states
+every run of a database. It passed in run r24 (87 of 41,072 compare points on random cycles). On run r18's database after the Vt swap it passed
+in two whole runs (88 of 40,880 compare points on random cycles), and failed in the two runs before
+those. There it read the next states
 of 20 of 13,333 registers (``acquire.stokes.cross_im`` and ``cross_re`` bits 17 to 22, and
 ``sum_im`` and ``sum_re`` bit 19 of the filter branches) as different from the RTL, through 12
 registers of the RTL that synthesis had merged and that the check did not pair. The equiv check

@@ -25,3 +25,4 @@ r20,4dde3f2 (ef8ecb5 from ECO round 1 routing),detailed route from an empty buil
 r21,ef6497f (views of d772d2c; sign-off at d772d2c),release run from an empty build folder through ECO round 1 and the Vt swap (8 threads),10.4,0.0,9.5,0,0 router violations,95096,14276.3,55.05,15.00,every database through ECO round 1's repair equal to r20's byte for byte; detailed routing 5685 s; ECO routing 1 try (46 nets cleared) in 3755 s; signoff --release SIGNOFF PASS (30 passed) with the record item passing; idle 14.1%
 r22,1947a1a and d89686a (r21's flow; d89686a mirrors in a stage of its own),placement and detailed routing repeated on run r21's inputs; two CI dry runs (8 threads),,,,,0 router violations,,,,,no new layout; the old placement stage wrote 4066fdb0 (one cell mirrored the other way) against r21's d024fee0; a clean clone of d89686a wrote r21's placed d024fee0, cts 7b856539 and route_global eb5430cb; detailed routing from r21's global route wrote r21's routed database 3b865d04 (peak 39.9 GB of live data by the allocator's statistics); CI dry runs 1202 s (1947a1a) and 873 s (d89686a)
 r23,9193594 (flow of d89686a),make signoff SIGNOFF_FLAGS=--release on a copy of run r21's build folder: scan stitch to detailed routing rerun; ECO; Vt swap; final and views up to date (8 threads),10.4,0.0,9.5,0,0 router violations,95096,14276.3,55.05,15.00,placed d024fee0; cts 7b856539; route_global eb5430cb; routed 3b865d04 all equal to r21's; detailed routing 5446 s (peak 39.7 GB); signoff --release SIGNOFF PASS (29 passed; lock N/A in the clone's folder; passes from the checkout); every figure equal to r21's; rtl passed (88 random points); own checks pass; idle 14.1%
+r24,d7a5623 (views and sign-off at 53c1487),filter with 20-bit tap-pair sums from an empty build folder through ECO round 1 and the Vt swap (8 threads),5.4,0.0,4.7,0,0 router violations,95293,14335,55.19,15.11,global route +3.3/+5.1 ps on estimates; detailed routing 5948 s; ECO -30.4 ps before and routing 1 try (47 nets cleared) in 3713 s (peak 37.3 GB); Vt swap 30 cells -36.0 to +5.4 ps; signoff --record SIGNOFF OPEN (28 passed; open: size 82193 synthesized against 75000); rtl passed (87 random points); own checks pass; idle 14.3%
