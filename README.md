@@ -112,7 +112,8 @@ Open:
   slower hours, and one of d89686a in 873 s two hours later, within its 20-minute aim. Landed CI
   took 1,242 s on bc7375b, and 937 s on 9193594, after the scan stitch (91 s to 2 s) and the grid
   check (118 s) left the path to the placed database. With the coverage item added, a dry run of
-  1ae10c0 passed in 1,037 s beside run r24's clock tree and global route. The flow to placement is
+  1ae10c0 passed in 1,037 s beside run r24's clock tree and global route, and one of 871b86b in
+  1,209 s on an idle machine, just over the aim. The flow to placement is
   most of it, and runs on one thread for most of its time, so a slow hour can still take it past
   the aim.
 - The earlier stages of the flow read their constraints before the clock tree is extracted, so the
